@@ -1,9 +1,13 @@
 # Partition flow
 
-FLOW_THREADS ?= 4
+FLOW_THREADS := 4
 FLOW_TIMEOUT ?= 7200
+FLOW_KIT_LYT := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+FLOW_KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+FLOW_KIT_GDS := $(foreach flavor,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 FLOW_KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-FLOW_KIT_SOURCES := $(sort $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(FLOW_KIT_NLDM)/asap7sc7p5t_$(group)_*VT_[SF][SF]_nldm_*.lib*)))
+FLOW_KIT_SOURCES := $(sort $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(FLOW_KIT_NLDM)/asap7sc7p5t_$(group)_*VT_[SFT][SFT]_nldm_*.lib*)))
 FLOW_COMMON := flow/common/setup.tcl flow/common/kit.tcl
 
 .PHONY: FORCE partitions-place partitions-gpl flow-check
@@ -85,12 +89,30 @@ $$(eval $$(call flow_stage,$(1),dplace,build/$(1)/stamps/resize flow/common/dpla
 $$(eval $$(call flow_stage,$(1),report,build/$(1)/stamps/dplace flow/common/report.tcl \
   flow/common/picture.py $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_FUNC),\
   $(call flow_openroad,$(1),report,$$($(1)_FUNC))))
-$$(eval $$(call flow_stage,$(1),views,build/$(1)/stamps/dplace flow/common/abstract.tcl \
+
+# Back end: clock tree, routing, fill, GDS and one view session per corner
+$$(eval $$(call flow_stage,$(1),cts,build/$(1)/stamps/stitch flow/common/cts.tcl \
   $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_FUNC),\
-  FLOW_CORNER=ss $(call flow_openroad,$(1),abstract,$$($(1)_FUNC)) && \
-  FLOW_CORNER=ff $(call flow_openroad,$(1),abstract,$$($(1)_FUNC))))
+  $(call flow_openroad,$(1),cts,$$($(1)_FUNC))))
+$$(eval $$(call flow_stage,$(1),groute,build/$(1)/stamps/cts flow/common/groute.tcl \
+  $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_FUNC),\
+  $(call flow_openroad,$(1),groute,$$($(1)_FUNC))))
+$$(eval $$(call flow_stage,$(1),droute,build/$(1)/stamps/groute flow/common/droute.tcl \
+  $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_FUNC),\
+  $(call flow_openroad,$(1),droute,$$($(1)_FUNC))))
+$$(eval $$(call flow_stage,$(1),finish,build/$(1)/stamps/droute flow/common/finish.tcl \
+  $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_FUNC),\
+  $(call flow_openroad,$(1),finish,$$($(1)_FUNC))))
+$$(eval $$(call flow_stage,$(1),gds,build/$(1)/stamps/finish flow/common/gds.py,\
+  $(PYTHON_EXE) flow/common/gds.py build/$(1)/12_final.def build/$(1)/12_final.gds $(FLOW_KIT_LYT) \
+  $(FLOW_KIT_LEFS) $$(foreach macro,$$($(1)_SRAMS),$(FLOW_HOME)/platforms/asap7/lef/$$(macro).lef) $(FLOW_KIT_GDS)))
+$$(eval $$(call flow_stage,$(1),views,build/$(1)/stamps/finish flow/common/abstract.tcl \
+  $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_FUNC),\
+  $$(foreach corner,ss tt ff,FLOW_CORNER=$$(corner) $(call flow_openroad,$(1),abstract,$$($(1)_FUNC)) && ) \
+  cat $$(foreach corner,ss tt ff,build/$(1)/views/clock_insertion_$$(corner).txt) > build/$(1)/views/clock_insertion.txt))
 
 .PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-scan $(2)-gpl $(2)-resize $(2)-dplace $(2)-place $(2)-check $(2)-views
+.PHONY: $(2)-cts $(2)-groute $(2)-droute $(2)-finish $(2)-gds $(2)-final
 $(2)-synth: build/$(1)/stamps/synth
 $(2)-floorplan: build/$(1)/stamps/floorplan
 $(2)-pdn: build/$(1)/stamps/pdn
@@ -103,10 +125,22 @@ $(2)-place: build/$(1)/stamps/report
 $(2)-check: build/$(1)/stamps/report
 	$(call flow_env,$(1)) openroad -no_splash -python scripts/check_floorplan.py $(1)
 $(2)-views: build/$(1)/stamps/views
+$(2)-cts: build/$(1)/stamps/cts
+$(2)-groute: build/$(1)/stamps/groute
+$(2)-droute: build/$(1)/stamps/droute
+$(2)-finish: build/$(1)/stamps/finish
+$(2)-gds: build/$(1)/stamps/gds
+$(2)-final: build/$(1)/stamps/gds build/$(1)/stamps/views
 endef
 
+# Threads are pinned per level, since a run repeats exactly only at a fixed count
+mtr_meter_SRAMS := fakeram_256x64
+mtr_lookup_SRAMS := fakeram7_256x32 fakeram_256x128 fakeram7_64x28
+FLOW_THREADS := $(or $(FLOW_METER_THREADS),8)
 $(eval $(call flow_level,mtr_meter,meter))
+FLOW_THREADS := $(or $(FLOW_LOOKUP_THREADS),4)
 $(eval $(call flow_level,mtr_lookup,lookup))
+FLOW_THREADS := 4
 
 partitions-gpl: meter-gpl lookup-gpl
 partitions-place: meter-place lookup-place

@@ -53,7 +53,7 @@ module mtr_lookup
 
   // Slot valid and fields per stage
   logic [8:0] valid;
-  slot_t slot [9];
+  slot_t [8:0] slot;
 
   always_ff @(posedge clk) begin
     slot[0].kind <= lk_in_kind;

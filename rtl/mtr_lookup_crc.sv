@@ -25,7 +25,10 @@ module mtr_lookup_crc #(
   // List the key bits that reach each remainder bit
   // The remainder is linear in the key, so each bit is the parity of a fixed set of key bits.
   // Writing it that way gives balanced XOR trees, where the bit-serial loop maps to a chain.
-  typedef logic [RESULT_WIDTH-1:0][KEY_WIDTH-1:0] taps_t;
+  // Row j (KEY_WIDTH bits from bit j * KEY_WIDTH) is the tap set of result bit j. The rows are
+  // kept in one flat vector because Icarus 13 cannot index a two-dimensional packed array in a
+  // constant function or in a parameter.
+  typedef logic [RESULT_WIDTH*KEY_WIDTH-1:0] taps_t;
 
   function automatic taps_t tap_matrix();
     taps_t taps;
@@ -33,7 +36,7 @@ module mtr_lookup_crc #(
     for (int i = 0; i < KEY_WIDTH; i++) begin
       column = remainder(KEY_WIDTH'(1) << i);
       for (int j = 0; j < RESULT_WIDTH; j++) begin
-        taps[j][i] = column[j];
+        taps[j * KEY_WIDTH + i] = column[j];
       end
     end
     return taps;
@@ -44,7 +47,7 @@ module mtr_lookup_crc #(
   // Reduce each tap set
   always_comb begin
     for (int j = 0; j < RESULT_WIDTH; j++) begin
-      result[j] = ^(key & TAPS[j]);
+      result[j] = ^(key & TAPS[j * KEY_WIDTH +: KEY_WIDTH]);
     end
   end
 

@@ -3,7 +3,8 @@ design = "designs/mtr_lookup.json"
 
 [files]
 synth = "build/mtr_lookup/1_synth.v"
-odb = "build/mtr_lookup/7_dplace.odb"
+odb = "build/mtr_lookup/12_final.odb"
+gds = "build/mtr_lookup/12_final.gds"
 
 [[mode]]
 name = "func"

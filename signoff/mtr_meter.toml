@@ -3,7 +3,8 @@ design = "designs/mtr_meter.json"
 
 [files]
 synth = "build/mtr_meter/1_synth.v"
-odb = "build/mtr_meter/7_dplace.odb"
+odb = "build/mtr_meter/12_final.odb"
+gds = "build/mtr_meter/12_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,9 +1,15 @@
-include = "signoff/mtr_top.limits.toml"
+include = ["signoff/mtr_top.limits.toml", "signoff/mtr_top.bumps.toml"]
 design = "designs/mtr_top.json"
+
+# Partition outputs
+[vars]
+lookup = "build/mtr_lookup"
+meter = "build/mtr_meter"
 
 [files]
 synth = "build/mtr_top/1_synth.v"
-odb = "build/mtr_top/7_dplace.odb"
+odb = "build/mtr_top/12_final.odb"
+gds = "build/mtr_top/12_final.gds"
 
 [[mode]]
 name = "func"
@@ -38,6 +44,12 @@ reason = "scan chains are stitched after placement; the RTL declares the ports w
 # Hardened partitions; their views come from each partition's own flow
 [[macro]]
 name = "mtr_lookup"
+lef = "$lookup/views/mtr_lookup.lef"
+gds = "$lookup/12_final.gds"
+lib = { slow = "$lookup/views/mtr_lookup_ss.lib", typical = "$lookup/views/mtr_lookup_tt.lib", fast = "$lookup/views/mtr_lookup_ff.lib" }
 
 [[macro]]
 name = "mtr_meter"
+lef = "$meter/views/mtr_meter.lef"
+gds = "$meter/12_final.gds"
+lib = { slow = "$meter/views/mtr_meter_ss.lib", typical = "$meter/views/mtr_meter_tt.lib", fast = "$meter/views/mtr_meter_ff.lib" }

@@ -8,7 +8,7 @@ SIGNOFF_OUT := build/signoff
 test: pytest bench crosscheck
 
 # Run everything that CI runs
-check: test signoff-function meter-gpl flow-check signoff-early floorplan-check
+check: test reset-sim reset-sim-fail signoff-function meter-gpl flow-check signoff-early floorplan-check targets-fail
 	@echo "check: every step passed"
 
 pytest:
@@ -27,9 +27,9 @@ crosscheck: bench
 	  python3 tests/crosscheck.py $$log || exit 1; \
 	done
 
-# Sign-off's function checks on the RTL
+# Sign-off's function checks and coverage on the RTL
 signoff-function:
-	signoff run signoff/mtr_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function
+	signoff run signoff/mtr_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function
 
 # Sign-off's early checks: the placed meter partition, the other levels' netlists
 signoff-early: meter-gpl lookup-synth top-synth
@@ -40,3 +40,5 @@ signoff-early: meter-gpl lookup-synth top-synth
 # Hold the placed meter partition to the floorplan and scan targets
 floorplan-check: meter-gpl
 	$(call flow_env,mtr_meter) openroad -no_splash -exit -python scripts/check_floorplan.py mtr_meter build/mtr_meter/5_gpl.odb
+
+include tests/targets.mk

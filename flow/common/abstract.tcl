@@ -5,7 +5,7 @@ set corner $::env(FLOW_CORNER)
 set views $build/views
 file mkdir $views
 
-# Read one corner only; with both loaded the fast model takes the slow clock to output
+# Read one corner only; with several loaded the fast model takes the slow clock to output
 suppress_message STA 1111
 suppress_message STA 1212
 foreach lib [kit_cell_libs [string toupper $corner]] {
@@ -14,7 +14,7 @@ foreach lib [kit_cell_libs [string toupper $corner]] {
 foreach master $design_macros {
   read_liberty [kit_macro_lib $master]
 }
-read_db $build/7_dplace.odb
+read_db $build/12_final.odb
 
 # Drop the driving cells, which the model would add to every arc from the clock port
 set source [open $::env(FLOW_SDC)]
@@ -28,12 +28,47 @@ foreach line [split $text \n] {
   }
 }
 close $out
+set ::clock_tree_built 1
 flow_read_sdc $sdc
-flow_set_rc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/12_final.spef
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 puts "Timing model written to $views/${level}_$corner.lib"
+
+# Measure the clock arrival at every flop and SRAM clock pin from the clock port
+set block [ord::get_db_block]
+set sinks [all_registers -clock_pins]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sinks [get_pins [$inst getName]/$macro_clock_pin]
+  }
+}
+set arrivals {}
+foreach pin $sinks {
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set path [sta::vertex_worst_arrival_path $vertex $side]
+    if {$path eq "NULL" || $path eq ""} {
+      flow_fail "no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals [sta::time_sta_ui [$path arrival]]
+  }
+}
+set total 0.0
+foreach arrival $arrivals {
+  set total [expr {$total + $arrival}]
+}
+set lines [list \
+  [format "%s_mean_ps %.1f" $corner [expr {$total / [llength $arrivals]}]] \
+  [format "%s_min_ps %.1f" $corner [tcl::mathfunc::min {*}$arrivals]] \
+  [format "%s_max_ps %.1f" $corner [tcl::mathfunc::max {*}$arrivals]] \
+  [format "%s_sinks %d" $corner [llength $sinks]]]
+set out [open $views/clock_insertion_$corner.txt w]
+puts $out [join $lines \n]
+close $out
+puts [join $lines \n]
+
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   puts "Abstract written to $views/$level.lef"

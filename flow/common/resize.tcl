@@ -207,5 +207,20 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 
+# Connect supplies. global_connect skips do-not-touch cells, so the channel buffers
+# are released for it and held again after.
+set untouchable {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend untouchable $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
+flow_check_supplies
+
 flow_save 6_resize
 flow_report 6_resize

@@ -28,8 +28,7 @@ foreach chain $chains {
 }
 chain_remove_ties
 
-# Connect supplies. Repair's do-not-touch buffers are connected too, because
-# global_connect skips such cells and repair added them after the last connection.
+# Connect supplies, do-not-touch buffers included
 chain_global_connect
 flow_check_supplies
 chain_check {scan_in[0] scan_in[1]} {clk clk}

@@ -24,6 +24,18 @@ set strap_offset 1.5
 set place_density 0.62
 set setup_margin_ps 10
 
-# Routing: partitions keep to M1 to M5
+# Clock tree: the SRAMs' clock pin, and buffers of the first flavour.
+# The hold margin covers the 4 to 6 ps by which hold inside a partition reads
+# worse in the top's flat timing than alone.
+set macro_clock_pin clk
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin_ps 10
+
+# Routing: partitions keep to M1 to M5, clocks on M4 and M5
 set signal_layers M2-M5
+set clock_layers M4-M5
 set route_adjustment 0.25
+
+# Finish: filler cells
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

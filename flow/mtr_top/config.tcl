@@ -21,7 +21,7 @@ set halo 0.54
 set row_min_width 2.0
 # West strip of 112 sites
 set strip_width 6.048
-set west_channel 12.0
+set west_channel 11.9
 set axi_span 7.5
 set axi_overhang 3.5
 set scan_span 4.0
@@ -54,3 +54,25 @@ set legalize_displacement {60 60}
 # The partitions' scan outputs are tied low until their chains are stitched after
 # placement, so the top's scan_out[9:0] have no arc from any clock in this flow.
 set ::flow_untimed_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}
+
+# Routing: clocks of the local tree on M4 to M7
+set clock_layers M4-M7
+set route_adjustment 0.25
+set hold_margin_ps 10
+
+# Finish: filler cells
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Clock tree
+# H-tree buffers in the first flavor, as in the partitions' trees, so that the
+# branches and the partitions scale alike from SS to FF
+set htree_buffer BUFx16f_ASAP7_75t_L
+set htree_trim_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set htree_stage_cell BUFx2_ASAP7_75t_L
+set htree_layers {M6 M7}
+set htree_tolerance_ps 2
+set htree_tap_mismatch_ps 30
+# Insertion of the top's and the strip's trees from their taps, until they are built
+set htree_local_insertion_ps {ss 220 ff 130}
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

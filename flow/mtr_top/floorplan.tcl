@@ -45,10 +45,11 @@ set north_y [expr {$spine_y + $spine_height}]
 # meters. The lookup's 302 outputs, clock and controls leave its east edge
 # between y 20 and 63, below the spine, and turn north in the west channel: at
 # 70% use of M3, M5 and M7 (64 tracks per um together) that is 6.7 um, 7.4 um
-# with straps and 8.5 um with both halos. The channel is made 12 um, the limit
-# for a channel, because the operation registers and the AXI slave sit in it
-# too. No net crosses the central gap outside the spine, so it is closed to
-# what the outline leaves, and the meters' clock pins lie 4 um from its middle.
+# with straps and 8.5 um with both halos. The channel is made 11.9 um, just under
+# the 12 um limit once place_macro snaps the meters onto their tracks, because the
+# operation registers and the AXI slave sit in it too. No net crosses the central
+# gap outside the spine, so it is closed to what the outline leaves, and the
+# meters' clock pins lie 4 um from its middle.
 # The east meters stand one M3 pitch short of the east edge, so that snapping
 # the mirrored copies onto the tracks keeps them inside the outline.
 set lookup_x $strip_width
