@@ -11,3 +11,4 @@ include model/model.mk
 include tests/tests.mk
 include flow/flow.mk
 include flow/mtr_top.mk
+include flow/flat.mk
