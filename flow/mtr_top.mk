@@ -10,7 +10,7 @@ TOP_THREADS ?= 4
 # Partition views from their own flows
 TOP_METER_VIEWS ?= build/mtr_meter/views
 TOP_LOOKUP_VIEWS ?= build/mtr_lookup/views
-TOP_VIEWS = $(wildcard $(TOP_METER_VIEWS)/mtr_meter* $(TOP_LOOKUP_VIEWS)/mtr_lookup*)
+TOP_VIEWS = $(wildcard $(TOP_METER_VIEWS)/mtr_meter* $(TOP_LOOKUP_VIEWS)/mtr_lookup* $(TOP_METER_VIEWS)/clock_insertion.txt $(TOP_LOOKUP_VIEWS)/clock_insertion.txt)
 
 TOP_COMMON := flow/common/setup.tcl flow/common/kit.tcl $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/config.tcl $(TOP_FLOW)/macros.tcl
 TOP_ENV = FLOW_ROOT=$(CURDIR) FLOW_LEVEL=mtr_top FLOW_BUILD=$(TOP_BUILD) FLOW_KIT_LIB=build/kit/lib \
@@ -119,3 +119,75 @@ $(TOP_BUILD)/8_stitch.odb: $(TOP_BUILD)/8_stitch.stamp
 	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/stitch.tcl)
 
 top-stitch: $(TOP_BUILD)/8_stitch.odb
+
+# Clock tree: the H-tree to the partitions and the top's local tree
+.PHONY: top-cts top-groute top-droute top-finish top-gds top-final
+$(TOP_BUILD)/9_cts.stamp: $(TOP_BUILD)/8_stitch.odb top-always
+	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/htree.tcl $(TOP_COMMON) $(TOP_VIEWS))
+
+$(TOP_BUILD)/9_cts.odb: $(TOP_BUILD)/9_cts.stamp
+	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/cts.tcl)
+
+top-cts: $(TOP_BUILD)/9_cts.odb
+
+# Global routing with repair
+$(TOP_BUILD)/10_groute.stamp: $(TOP_BUILD)/9_cts.odb top-always
+	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/groute.tcl $(TOP_COMMON) $(TOP_VIEWS))
+
+$(TOP_BUILD)/10_groute.odb: $(TOP_BUILD)/10_groute.stamp
+	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/groute.tcl)
+
+top-groute: $(TOP_BUILD)/10_groute.odb
+
+# Detailed routing
+$(TOP_BUILD)/11_route.stamp: $(TOP_BUILD)/10_groute.odb top-always
+	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/droute.tcl $(TOP_COMMON) $(TOP_VIEWS))
+
+$(TOP_BUILD)/11_route.odb: $(TOP_BUILD)/11_route.stamp
+	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/droute.tcl)
+
+top-droute: $(TOP_BUILD)/11_route.odb
+
+# Fill, final checkpoint, netlist and parasitics
+$(TOP_BUILD)/12_final.stamp: $(TOP_BUILD)/11_route.odb top-always
+	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_VIEWS))
+
+$(TOP_BUILD)/12_final.odb: $(TOP_BUILD)/12_final.stamp
+	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/finish.tcl)
+
+top-finish: $(TOP_BUILD)/12_final.odb
+
+# GDS with the partitions' own layouts
+TOP_GDS_INPUTS = $(TOP_BUILD)/12_final.odb build/mtr_meter/12_final.gds build/mtr_lookup/12_final.gds flow/common/gds.py
+
+$(TOP_BUILD)/12_final.gds: $(TOP_GDS_INPUTS)
+	@echo "top: gds"
+	$(PYTHON_EXE) flow/common/gds.py $(TOP_BUILD)/12_final.def $@ $(FLOW_KIT_LYT) $(FLOW_KIT_LEFS) \
+	  $(foreach macro,$(mtr_meter_SRAMS) $(mtr_lookup_SRAMS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+	  $(TOP_METER_VIEWS)/mtr_meter.lef $(TOP_LOOKUP_VIEWS)/mtr_lookup.lef \
+	  build/mtr_meter/12_final.gds build/mtr_lookup/12_final.gds $(FLOW_KIT_GDS) > $(TOP_BUILD)/logs/gds.log 2>&1 || \
+	  { tail -n 20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	@tail -n 1 $(TOP_BUILD)/logs/gds.log
+
+top-gds: $(TOP_BUILD)/12_final.gds
+top-final: top-gds
+
+# Hand-off views: GDS of every level, the partitions' abstracts and timing views,
+# the netlist of all levels in one file, parasitics and constraints
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: top-final meter-final lookup-final
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	@for level in mtr_top mtr_meter mtr_lookup; do \
+	  cp build/$$level/12_final.gds $(HANDOFF)/gds/$$level.gds && \
+	  cp build/$$level/12_final.spef $(HANDOFF)/spef/$$level.spef && \
+	  cp build/$$level/12_final.v $(HANDOFF)/netlist/$$level.v && \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/sdc/ || exit 1; \
+	done
+	@for level in mtr_meter mtr_lookup; do \
+	  cp build/$$level/views/$$level.lef $(HANDOFF)/lef/ && \
+	  cp build/$$level/views/$${level}_ss.lib build/$$level/views/$${level}_tt.lib build/$$level/views/$${level}_ff.lib $(HANDOFF)/lib/ && \
+	  cp build/$$level/views/$$level.views.sdc $(HANDOFF)/sdc/ || exit 1; \
+	done
+	@cat build/mtr_top/12_final.v build/mtr_meter/12_final.v build/mtr_lookup/12_final.v > $(HANDOFF)/netlist/mtr_top_all_levels.v
+	@find $(HANDOFF) -type f | sort | sed 's/^/handoff: /'

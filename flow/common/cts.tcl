@@ -25,11 +25,11 @@ puts "Clock tree: [llength $sram_clocks] SRAM clock pins taken off the tree"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 
-# Give each SRAM clock pin a buffer of its own beside the pin, fed from the net that
-# feeds the nearest leaf buffer of its clock's tree, so that the SRAM is clocked at the
-# level of the flops
-proc tree_leaves {net} {
-  set leaves {}
+# Give each SRAM clock pin a strong buffer of its own, fed from the net of its clock's
+# tree that feeds a leaf buffer and whose driver stands nearest, so that the SRAM is
+# clocked at the level of the flops over a short feed
+proc tree_feeds {net} {
+  set feeds {}
   set nets [list $net]
   while {[llength $nets]} {
     set current [lindex $nets end]
@@ -51,46 +51,84 @@ proc tree_leaves {net} {
     if {$flops} {
       foreach iterm [$current getITerms] {
         if {[$iterm isOutputSignal]} {
-          lappend leaves [$iterm getInst]
+          lappend feeds [[[$iterm getInst] findITerm A] getNet]
         }
       }
     }
   }
-  return $leaves
+  return [lsort -unique $feeds]
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Place each buffer beside its pin. A pin that faces a plain channel has no row
+# beside it, so its buffer goes to the channel's mouth below the macro instead;
+# left where legalization puts it, its net runs round the neighbouring macro.
+set buffers {}
 set index 0
 foreach entry $sram_clocks {
   lassign $entry iterm net_name
-  set leaves [tree_leaves [$block findNet $net_name]]
-  if {![llength $leaves]} {
-    flow_fail "clock $net_name has no leaf buffer for [[$iterm getInst] getName]"
-  }
+  set macro [$iterm getInst]
+  set box [$macro getBBox]
   set pin_x [[$iterm getBBox] xCenter]
   set pin_y [[$iterm getBBox] yCenter]
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
-  puts [format "Clock tree: %s on sram_clock_buffer_%d, fed beside %s (%.1f um away)" \
-    [[$iterm getInst] getName] $index [$best getName] [expr {$best_distance / double($dbu)}]]
+  lappend buffers [list $buffer $iterm $net_name $box $pin_x]
   incr index
 }
 detailed_placement
+set reach [expr {round($sram_clock_reach * $dbu)}]
+set moved 0
+foreach entry $buffers {
+  lassign $entry buffer iterm net_name box pin_x
+  lassign [$buffer getLocation] x y
+  if {abs($x - $pin_x) + abs($y - [[$iterm getBBox] yCenter]) <= $reach} continue
+  set side [expr {2 * $pin_x <= [$box xMin] + [$box xMax] ? -1 : 1}]
+  set mouth_x [expr {int($pin_x + $side * $channel_middle * $dbu)}]
+  set mouth_y [expr {[$box yMin] > [[$block getCoreArea] yMin] + $reach ? [$box yMin] - $reach : [$box yMax] + $reach}]
+  $buffer setLocation $mouth_x $mouth_y
+  incr moved
+}
+if {$moved} {
+  detailed_placement
+}
+
+# Feed each buffer from the nearest driver among the nets that feed leaf buffers
+foreach entry $buffers {
+  lassign $entry buffer iterm net_name box pin_x
+  lassign [$buffer getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach feed [tree_feeds [$block findNet $net_name]] {
+    set driver [net_driver $feed]
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $feed
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    flow_fail "clock $net_name has no leaf buffer to feed [[$iterm getInst] getName]"
+  }
+  [$buffer findITerm A] connect $best
+  puts [format "Clock tree: %s on %s, fed from %s (driver %.1f um away)" [[$iterm getInst] getName] \
+    [$buffer getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
 
 # Time the built tree: the SDC is read again so that the port budgets count from
 # the registers' mean arrival

@@ -26,11 +26,16 @@ set setup_margin_ps 10
 
 # Clock tree: the SRAMs' clock pin, and buffers of the first flavour.
 # The hold margin covers the 4 to 6 ps by which hold inside a partition reads
-# worse in the top's flat timing than alone.
+# worse in the top's flat timing than alone. An SRAM's clock buffer stands within
+# the reach of its pin, or else at the mouth of the plain channel that the pin
+# faces, half a channel away from the pin.
 set macro_clock_pin clk
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin_ps 10
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_reach 8.0
+set channel_middle 2.0
 
 # Routing: partitions keep to M1 to M5, clocks on M4 and M5
 set signal_layers M2-M5

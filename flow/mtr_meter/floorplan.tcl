@@ -61,6 +61,7 @@ foreach group {valid ticket color data credit} {
 }
 set controls [concat [flow_ports scan_out] [flow_ports scan_in] [flow_ports scan_en] [flow_ports rst_n]]
 flow_spread_pins $requests south 2.0 70.0 M3
-flow_spread_pins $responses south 72.0 114.0 M3
-flow_spread_pins $controls south 116.0 122.0 M3
-flow_spread_pins [flow_ports clk] south 124.5 124.5 M3
+set east $core_width
+flow_spread_pins $responses south 72.0 [expr {$east - 12.0}] M3
+flow_spread_pins $controls south [expr {$east - 10.0}] [expr {$east - 4.0}] M3
+flow_spread_pins [flow_ports clk] south [expr {$east - 1.5}] [expr {$east - 1.5}] M3

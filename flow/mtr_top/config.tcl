@@ -11,8 +11,8 @@ set kept_instances {
 set partition_views [dict create mtr_lookup $::env(TOP_LOOKUP_VIEWS) mtr_meter $::env(TOP_METER_VIEWS)]
 
 # Floorplan: 2.5 times the height of two meter rows and the spine
-# (67.5 + 14.04 + 67.5 = 149.04 um, 276 row pairs), 6,900 sites wide
-set die_width 372.6
+# (67.5 + 14.04 + 67.5 = 149.04 um, 276 row pairs), 7,400 sites wide
+set die_width 399.6
 set die_height 149.04
 set macro_orientations {R0 MX MY R180}
 # Two rows of halo round each partition, on the pin edges too: its pins are on
@@ -71,7 +71,7 @@ set htree_trim_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set htree_stage_cell BUFx2_ASAP7_75t_L
 set htree_layers {M6 M7}
-set htree_tolerance_ps 2
+set htree_tolerance_ps 3
 set htree_tap_mismatch_ps 30
 # Insertion of the top's and the strip's trees from their taps, until they are built
 set htree_local_insertion_ps {ss 220 ff 130}

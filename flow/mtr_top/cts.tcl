@@ -1,0 +1,223 @@
+# Top clock tree
+
+source $::env(FLOW_ROOT)/flow/mtr_top/setup.tcl
+source $::env(FLOW_ROOT)/flow/common/chains.tcl
+set start [clock seconds]
+top_open 8_stitch
+set_dont_use $kit_dont_use
+
+# Build and balance the H-tree
+source $::env(FLOW_ROOT)/flow/mtr_top/htree.tcl
+puts "Clock tree: H-tree built after [expr {[clock seconds] - $start}] s"
+
+# Collect the local trees' nets: the top's and the strip's roots, the AXI clock,
+# and every clock gate's output, which gets no tree unless listed
+set block [ord::get_db_block]
+set local_nets {clk_top clk_strip axi_clk}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend local_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "Clock tree: [llength $local_nets] local nets, [expr {[llength $local_nets] - 3}] behind clock gates"
+
+# Build the local trees with the wires estimated on M5. The tree builder
+# balances a gated tree against its parent only when the clock's paths start on
+# the root net of the tree, so a clock is defined at the top's local root while
+# the trees are built.
+flow_set_rc
+estimate_parasitics -placement
+create_clock -name clk_top_root -period 941 [get_pins htree_local_top/Y]
+# The tree builder splits the net names at spaces, so the list is passed as plain
+# text, keeping the escaped brackets of the gated nets' names.
+clock_tree_synthesis -clk_nets [join $local_nets " "] -buf_list $cts_buffers \
+  -root_buf [lindex $cts_buffers end] -sink_clustering_enable -repair_clock_nets
+delete_clock [get_clocks clk_top_root]
+puts "Clock tree: local trees built after [expr {[clock seconds] - $start}] s"
+
+# Sort the registers of each local tree into groups: those behind one clock
+# gate, and the ungated ones on one leaf net
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set gated [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [$inst getName] eq "u_clock_divider.divider_reg"} continue
+  if {[string match u_west.* [$inst getName]]} continue
+  set pin [$inst getName]/CLK
+  set net [[$inst findITerm CLK] getNet]
+  set clock [chain_clock_root $net]
+  set group [list $clock leaf [$net getName]]
+  while {1} {
+    set driver [[htree_driver $net] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set group [list $clock gate [$driver getName]]
+      break
+    }
+    if {[string match htree_* [$driver getName]] || [string match *u_axi_clk_buffer [$driver getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  dict lappend gated $group $pin
+}
+
+# Delay early groups to the latest group of their clock, with a chain of stages
+# ahead of the gate or the leaf net. The tree builder leaves gated trees of
+# different sizes apart by more than 100 ps, so this is done after it.
+proc cts_group_means {groups} {
+  set means [dict create]
+  dict for {group pins} $groups {
+    set values [lmap pin $pins {htree_arrival $pin ss [lindex $group 0]}]
+    dict set means $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+set stage_ps 0.0
+for {set round 1} {$round <= 3} {incr round} {
+  set means [cts_group_means $gated]
+  set added {}
+  foreach clock {clk axi_clk} {
+    set members [dict filter $means script {group mean} {expr {[lindex $group 0] eq $clock}}]
+    set target [tcl::mathfunc::max {*}[dict values $members]]
+    set earliest [tcl::mathfunc::min {*}[dict values $members]]
+    puts [format "Clock tree: round %d, %s groups from %.1f to %.1f ps at SS" $round $clock $earliest $target]
+    dict for {group mean} $members {
+      set deficit [expr {$target - $mean}]
+      if {$deficit <= $htree_tolerance_ps || ($stage_ps > 0 && $deficit < 0.6 * $stage_ps)} continue
+      set count [expr {$stage_ps > 0 ? max(1, round($deficit / $stage_ps)) : 1}]
+      if {[lindex $group 1] eq "gate"} {
+        set loads [list [lindex $group 2]/CLK]
+      } else {
+        set loads [dict get $gated $group]
+      }
+      for {set stage 0} {$stage < $count} {incr stage} {
+        insert_buffer -buffer_cell $htree_stage_cell -load_pins $loads
+      }
+      dict set added $group $count
+    }
+  }
+  if {![dict size $added]} break
+  estimate_parasitics -placement
+  set later [cts_group_means [dict filter $gated script {group pins} {dict exists $added $group}]]
+  set stage_ps [expr {[tcl::mathop::+ {*}[lmap {group count} $added {
+    expr {([dict get $later $group] - [dict get $means $group]) / $count}
+  }]] / [dict size $added]}]
+  puts [format "Clock tree: %d groups delayed, %.1f ps a stage" [dict size $added] $stage_ps]
+}
+
+# Measure the local trees' insertion from their taps at both corners
+set groups [dict create top {} strip {} axi {}]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [$inst getName] eq "u_clock_divider.divider_reg"} continue
+  set root [chain_clock_root [[$inst findITerm CLK] getNet]]
+  if {$root eq "axi_clk"} {
+    dict lappend groups axi [$inst getName]/CLK
+    continue
+  }
+  if {$root ne "clk"} {
+    flow_fail "[$inst getName] is clocked from $root"
+  }
+  set group top
+  foreach pattern $strip_modules {
+    if {[string match $pattern [$inst getName]]} {
+      set group strip
+    }
+  }
+  dict lappend groups $group [$inst getName]/CLK
+}
+set arrivals [dict create]
+dict for {group pins} $groups {
+  foreach corner {ss ff} {
+    set clock [expr {$group eq "axi" ? "axi_clk" : "clk"}]
+    dict set arrivals $group $corner [lmap pin $pins {htree_arrival $pin $corner $clock}]
+  }
+}
+foreach tap {top strip} {
+  foreach corner {ss ff} {
+    set values [dict get $arrivals $tap $corner]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set htree_insertion $tap $corner [expr {$mean - [htree_arrival [dict get $htree_tap_pins $tap] $corner]}]
+  }
+  puts [format "Clock tree: the %s tree inserts %.1f ps at SS and %.1f ps at FF" $tap \
+    [dict get $htree_insertion $tap ss] [dict get $htree_insertion $tap ff]]
+}
+
+# Trim the taps again against the built trees, and fix the H-tree for repair
+htree_trim $htree_insertion
+htree_report $htree_insertion
+flow_set_rc
+foreach inst [$block getInsts] {
+  if {[string match htree_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Read the constraints again, so that the port budgets follow the tree
+set ::clock_tree_built 1
+flow_read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup, then hold with a margin at both corners
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps
+puts "Clock tree: repaired after [expr {[clock seconds] - $start}] s"
+
+# Legalize the clock and repair buffers around the fixed H-tree
+detailed_placement -max_displacement $legalize_displacement
+top_check_sides
+check_placement -verbose
+
+chain_global_connect
+flow_check_supplies
+flow_save 9_cts
+
+# Report slack at both corners
+estimate_parasitics -placement
+flow_report 9_cts
+set lines {}
+foreach corner {ss ff} {
+  set scene [sta::find_scene $corner]
+  lappend lines [format "setup_wns_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+  lappend lines [format "hold_wns_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+
+# Report insertion and skew over both levels: the top's registers as timed, and
+# each partition's registers from its tap and its own earliest and latest arrival
+set limits [dict create clk 595 axi_clk 714]
+foreach corner {ss ff} {
+  set earliest ""
+  set latest ""
+  foreach group {top strip axi} {
+    set clock [expr {$group eq "axi" ? "axi_clk" : "clk"}]
+    set values [lmap pin [dict get $groups $group] {htree_arrival $pin $corner $clock}]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    lappend lines [format "insertion_%s_%s_ps mean %.1f min %.1f max %.1f (%d registers, limit %d)" $group $corner \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $low $high [llength $values] [dict get $limits $clock]]
+    if {$clock eq "clk"} {
+      set earliest [expr {$earliest eq "" ? $low : min($earliest, $low)}]
+      set latest [expr {$latest eq "" ? $high : max($latest, $high)}]
+    }
+  }
+  dict for {tap pin} $htree_tap_pins {
+    if {$tap in {top strip}} continue
+    set master mtr_[string trimright $tap 0123]
+    set arrival [htree_arrival $pin $corner]
+    set low [expr {$arrival + [dict get $insertion $master $corner min]}]
+    set high [expr {$arrival + [dict get $insertion $master $corner max]}]
+    lappend lines [format "insertion_%s_%s_ps mean %.1f min %.1f max %.1f (tap %.1f, limit 595)" $tap $corner \
+      [expr {$arrival + [dict get $insertion $master $corner mean]}] $low $high $arrival]
+    set earliest [expr {min($earliest, $low)}]
+    set latest [expr {max($latest, $high)}]
+  }
+  lappend lines [format "skew_clk_%s_ps %.1f (%.1f to %.1f, limit 100)" $corner [expr {$latest - $earliest}] $earliest $latest]
+}
+set out [open $build/reports/9_cts.clock.rpt w]
+puts $out [join $lines \n]
+close $out
+puts [join $lines \n]
+report_clock_skew -setup -digits 1 > $build/reports/9_cts.skew.rpt
+report_clock_skew -hold -digits 1 >> $build/reports/9_cts.skew.rpt
+report_clock_latency -digits 1 > $build/reports/9_cts.latency.rpt
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $build/reports/9_cts.setup.rpt
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 > $build/reports/9_cts.hold.rpt
+puts "Clock tree: done after [expr {[clock seconds] - $start}] s"
