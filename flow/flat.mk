@@ -151,6 +151,7 @@ flat-check: build/kit/stamps/libs
 	fi
 	@mkdir -p $(FLAT_BUILD)/check/unmatched_top && sed 's/\*27:d_in /*27:d_inx /' $(FLAT_TINY)/top/SS.spef \
 	  > $(FLAT_BUILD)/check/unmatched_top/SS.spef
+	@grep -q 'd_inx' $(FLAT_BUILD)/check/unmatched_top/SS.spef || { echo "[flat-check] unmatched_pin: the SPEF copy kept its pin"; exit 1; }
 	$(call flat_fails,unmatched_pin,flat-setup,flat_setup,FLAT SETUP,could not be merged: .*no partition net,\
 	  $(FLAT_TINY_ARGS) FLAT_TOP_PARASITICS=$(FLAT_BUILD)/check/unmatched_top FLAT_SPEF_DIR=$(FLAT_BUILD)/check/unmatched_pin)
 	@mkdir -p $(FLAT_BUILD)/check/no_port_nets/lookup $(FLAT_BUILD)/check/no_port_nets/meter

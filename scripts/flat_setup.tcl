@@ -109,20 +109,91 @@ if {[dict size $unbound]} {
 }
 puts "flat: linked mtr_top with $leaf_count leaf cells"
 
-# Read the parasitics of every level and copy
+# Merge the parasitics into one flat SPEF
+# With read_spef -path, OpenSTA 3.1 joins a copy's port net to the top's net only through the
+# shared partition pin, and a copy read after timing has been updated leaves stale delays on
+# the top's drivers. The nets are therefore joined at the pins first and read as one file.
+# FLAT_SPEF_MERGE=0 reads the levels one by one, for comparison only.
+set flat_merge [expr {![info exists ::env(FLAT_SPEF_MERGE)] || $::env(FLAT_SPEF_MERGE) ne "0"}]
+set flat_spef_dir [expr {[info exists ::env(FLAT_SPEF_DIR)] ? $::env(FLAT_SPEF_DIR) : "build/flat/spef"}]
 set spef_count 0
+set spef_merged 0
+set spef_files {}
 if {[dict get $flat_spefs mtr_top] ne ""} {
-  puts "flat: reading [dict get $flat_spefs mtr_top]"
-  read_spef [dict get $flat_spefs mtr_top]
-  incr spef_count
+  lappend spef_files [dict get $flat_spefs mtr_top] {}
 }
 foreach instance $flat_partitions {
   set spef [dict get $flat_spefs [dict get $flat_masters $instance]]
   if {$spef ne ""} {
-    puts "flat: reading $spef for $instance"
-    read_spef -path $instance $spef
-    incr spef_count
+    lappend spef_files $spef $instance
   }
+}
+if {$flat_merge && [llength $spef_files] == 2 * (1 + [llength $flat_partitions])} {
+  set merged [file join $flat_spef_dir $flat_corner.spef]
+  set arguments [list --top [lindex $spef_files 0]]
+  foreach {spef instance} [lrange $spef_files 2 end] {
+    lappend arguments --block $instance=$spef
+  }
+
+  # Merge again only when an input, the script or the argument list changed
+  set current [expr {[file exists $merged] && [file exists $merged.inputs]}]
+  if {$current} {
+    set record [open $merged.inputs]
+    set current [expr {[string trim [read $record]] eq $arguments}]
+    close $record
+  }
+  set merge_script $::env(FLOW_ROOT)/scripts/merge_spef.py
+  foreach {input instance} [list {*}$spef_files $merge_script {}] {
+    if {$current && [file mtime $input] >= [file mtime $merged]} { set current 0 }
+  }
+  if {$current} {
+    puts "flat: $merged is newer than its inputs, not merged again"
+  } else {
+    puts "flat: merging the parasitics into $merged"
+    file mkdir $flat_spef_dir
+    file delete -force $merged.inputs
+    set merge_error ""
+    set pipe [open |[list python3 $merge_script {*}$arguments --output $merged 2>@1]]
+    while {[gets $pipe line] >= 0} {
+      puts $line
+      if {$merge_error eq "" && [regexp {^merge_spef: error: (.*)} $line -> text]} { set merge_error $text }
+    }
+    if {[catch {close $pipe}] || ![file exists $merged]} {
+      flat_stop "the parasitics could not be merged: [expr {$merge_error eq {} ? {merge_spef.py failed} : $merge_error}]"
+    }
+    set record [open $merged.inputs w]
+    puts $record $arguments
+    close $record
+  }
+  set spef_files [list $merged {}]
+  set spef_merged 1
+} elseif {[llength $spef_files]} {
+  if {$flat_merge} {
+    puts "develop: some levels have no parasitics, the rest are read one by one without merging"
+  } else {
+    puts "flat: FLAT_SPEF_MERGE=0, the levels are read one by one without merging"
+  }
+}
+
+# Read the parasitics and keep every warning
+# A name that read_spef cannot find leaves a wire out of the net without failing the
+# annotation report, so any warning fails the run.
+foreach {spef instance} $spef_files {
+  puts "flat: reading $spef[expr {$instance eq {} ? {} : " for $instance"}]"
+  set path_option [expr {$instance eq {} ? {} : [list -path $instance]}]
+  sta::redirect_string_begin
+  set spef_failed [catch { read_spef {*}$path_option $spef } spef_error]
+  set spef_messages [sta::redirect_string_end]
+  if {$spef_failed} {
+    puts [string trim $spef_messages]
+    flat_stop "read_spef failed on $spef: $spef_error"
+  }
+  set warnings [regexp -all -line {^Warning} $spef_messages]
+  if {$warnings} {
+    puts [join [lrange [split [string trim $spef_messages] "\n"] 0 9] "\n"]
+    flat_fail "read_spef gave $warnings warnings on $spef"
+  }
+  incr spef_count
 }
 if {$spef_count == 0} {
   puts "develop: no parasitics read, every wire counts as zero"
@@ -149,22 +220,56 @@ if {$flat_clocks eq "propagated"} {
 }
 
 # Check the annotation and the constraints
+# A driver without a load has no wire to time, and an extractor may leave its net out, so
+# such drivers are listed and not counted.
 if {$spef_count > 0} {
-  with_output_to_variable annotation { report_parasitic_annotation }
-  puts [string trim $annotation]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> \
+      found listed partial]} {
     flat_stop "report_parasitic_annotation could not be read"
   }
-  if {$unannotated || $partial} {
-    flat_stop "parasitics leave $unannotated drivers unannotated and $partial partially annotated"
+  set listed [split [string trim $listed] "\n"]
+  if {[llength $listed] != $found} {
+    flat_stop "report_parasitic_annotation lists [llength $listed] of $found unannotated drivers"
+  }
+  set unannotated 0
+  set loadless {}
+  foreach name $listed {
+    set name [string trim $name]
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      # A port of a Verilog netlist is also the net of its name
+      set pin [get_ports -quiet $name]
+      set net [expr {$pin eq "" ? "" : [get_nets -quiet $name]}]
+    }
+    set loads 0
+    if {$net ne "" && $net ne "NULL"} {
+      set pins [$net connected_pin_iterator]
+      while {[$pins has_next]} {
+        if {[[$pins next] is_load]} { incr loads }
+      }
+      $pins finish
+    }
+    if {$pin ne "" && $loads == 0} {
+      lappend loadless $name
+    } else {
+      incr unannotated
+    }
+  }
+  puts "Found $found unannotated drivers, [llength $loadless] of them without a load."
+  puts "Found $partial partially unannotated drivers."
+  if {[llength $loadless]} {
+    puts "note: unannotated drivers without a load: [lrange $loadless 0 9][expr {[llength $loadless] > 10 ? { ...} : {}}]"
   }
 }
 
 # Check the wire across each partition pin
-# OpenSTA keeps one parasitic network per driver's net, so a partition SPEF's part of a net
-# that crosses its pin is dropped and the loads beyond the pin see no wire delay. Such a net
-# would be timed as a bare pin, so it fails unless the SPEF joins both sides in one net.
+# OpenSTA keeps one parasitic network per driver's net. A load beyond a partition pin that
+# is missing from it, or whose delay went stale when a level was read after timing, sees no
+# wire delay and is timed as a bare pin. The check runs before an annotation failure stops
+# the run, so that both are reported.
 proc latest_arrival {pin} {
   set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
   return [expr {$path eq "NULL" ? "" : [$path arrival]}]
@@ -172,10 +277,11 @@ proc latest_arrival {pin} {
 if {$spef_count > 0} {
   sta::worst_slack_cmd max
   set bare {}
+  set crossing 0
   foreach instance $flat_partitions {
     foreach hier_pin [get_pins $instance/*] {
       set net [get_nets -quiet -of_objects $hier_pin]
-      if {$net eq ""} continue
+      if {$net eq "" || $net eq "NULL"} continue
       set drivers {}
       set loads {}
       set pins [$net connected_pin_iterator]
@@ -188,20 +294,31 @@ if {$spef_count > 0} {
         if {[$pin is_load] && $across} { lappend loads $pin }
       }
       $pins finish
+      set timed 0
       foreach driver $drivers {
         set start [latest_arrival $driver]
         if {$start eq ""} continue
         foreach load $loads {
           set end [latest_arrival $load]
-          if {$end ne "" && $end <= $start} { lappend bare [get_full_name $hier_pin] }
+          if {$end eq ""} continue
+          set timed 1
+          if {$end <= $start} { lappend bare [get_full_name $hier_pin] }
         }
       }
+      incr crossing $timed
     }
   }
   set bare [lsort -unique $bare]
+  set source [expr {$spef_merged ? "merged parasitics" : "levels read one by one"}]
   if {[llength $bare]} {
-    flat_fail "tool: [llength $bare] partition pins have no wire delay across them, first: [lrange $bare 0 4]"
+    flat_fail "[llength $bare] of $crossing partition pins have no wire delay across them ($source), first: [lrange $bare 0 4]"
+  } else {
+    puts "flat: all $crossing partition pins with a timed path have wire delay across them ($source)"
   }
+}
+
+if {$spef_count > 0 && ($unannotated || $partial)} {
+  flat_stop "parasitics leave $unannotated drivers unannotated and $partial partially annotated"
 }
 
 with_output_to_variable setup_text {
@@ -211,4 +328,4 @@ if {[string trim $setup_text] ne ""} {
   puts [string trim $setup_text]
   flat_stop "check_setup reports an incomplete setup"
 }
-puts "flat: constraints complete, $flat_corner corner, $spef_count SPEF files"
+puts "flat: constraints complete, $flat_corner corner, $spef_count SPEF files[expr {$spef_merged ? { (merged)} : {}}]"

@@ -118,7 +118,9 @@ if {[llength $chains]} {
 }
 puts "Channel buffers: [llength $chains] buffers on macro nets removed"
 
-# Insert buffers with names of their own; insert_buffer crashes when it has to make them up
+# Insert buffers with names of their own; insert_buffer crashes when it has to make them up.
+# Nets are named apart from their buffers, because OpenSTA reads a SPEF name that is also an
+# instance as the instance and drops the net's wires.
 set split 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -146,7 +148,7 @@ foreach net [$block getNets] {
     }
     set location [list [expr {$channel_x / double($dbu)}] [dict get $mouth_of [$macro getName]]]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $location \
-      -buffer_name channel_split_$split -net_name channel_split_$split
+      -buffer_name channel_split_$split -net_name channel_split_${split}_net
     incr split
   }
 }
@@ -186,7 +188,7 @@ proc split_region {net size cell} {
     set loads [llength $iterms]
     set name fanout_region_[$net getId]_[join $key _]
     insert_buffer -buffer_cell $cell -load_pins $pins \
-      -location [list [expr {$x / $loads / $dbu}] [expr {$y / $loads / $dbu}]] -buffer_name $name -net_name $name
+      -location [list [expr {$x / $loads / $dbu}] [expr {$y / $loads / $dbu}]] -buffer_name $name -net_name ${name}_net
     incr count
     if {$loads > 32} {
       incr count [split_region [[lindex $iterms 0] getNet] [expr {$size / 3.0}] BUFx6f_ASAP7_75t_L]

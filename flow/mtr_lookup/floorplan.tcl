@@ -64,16 +64,18 @@ foreach tenant $tenants orient {MX R180 MX R180} {
   }
 }
 
-# Profile table: an abutted stack in the south-east corner with its back on the outline,
-# facing west into the read logic. It sits beside the tenant row and not above it, because
-# the two stacked would wall off the east part of the south band.
+# Profile table: a stack in the south-east corner with its back on the outline, facing
+# west into the read logic. It sits beside the tenant row and not above it, because the
+# two stacked would wall off the east part of the south band. The macros stand one halo
+# apart: abutted, the wire to each macro's lowest pin (rdata[0], 0.29 um above its edge)
+# broke M4 spacing to the obstruction of the macro below.
 set profiles [lookup_expect fakeram7_64x28 3]
 lassign [lookup_size fakeram7_64x28] profile_width profile_height
 set profile_x [expr {$core_right - $profile_width}]
 set profile_y $tenant_y
 foreach profile $profiles {
   place_macro -macro_name $profile -location [list $profile_x $profile_y] -orientation R0
-  set profile_y [expr {$profile_y + $profile_height}]
+  set profile_y [expr {$profile_y + $profile_height + $halo_y}]
 }
 
 # Keep cells out of halos; the indirection block is closed up to the north edge

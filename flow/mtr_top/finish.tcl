@@ -6,8 +6,15 @@ top_open 11_route
 set block [ord::get_db_block]
 set reports $build/reports
 
-# Fill every gap left in the rows; the taps stay where they are
-filler_placement $fill_cells
+# Fill every gap left in the rows; the taps stay where they are. Each implant needs
+# fillers of its own flavour, so every listed filler is used in every flavour.
+set fillers {}
+foreach filler $fill_cells {
+  foreach flavor $kit_flavors {
+    lappend fillers [regsub {_[A-Z]+$} $filler _$flavor]
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 
 # Connect supplies, do-not-touch cells and fill included
@@ -27,7 +34,7 @@ flow_check_supplies
 # Write the database and DEF before extraction
 flow_save 12_final
 write_def $build/12_final.def
-write_verilog -remove_cells [concat $fill_cells $kit_tap_cell] $build/12_final.v
+write_verilog -remove_cells [concat $fillers $kit_tap_cell] $build/12_final.v
 
 # Extract the top's own wires and report the routed slack
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
