@@ -5,7 +5,7 @@ TOP_FLOW := flow/mtr_top
 TOP_RTL ?= $(sort $(wildcard rtl/*.sv))
 TOP_SDC ?= constraints/mtr_top.func.sdc
 TOP_SHIFT_SDC ?= constraints/mtr_top.shift.sdc
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 
 # Partition views from their own flows
 TOP_METER_VIEWS ?= build/mtr_meter/views
@@ -123,7 +123,7 @@ top-stitch: $(TOP_BUILD)/8_stitch.odb
 # Clock tree: the H-tree to the partitions and the top's local tree
 .PHONY: top-cts top-groute top-droute top-finish top-gds top-final
 $(TOP_BUILD)/9_cts.stamp: $(TOP_BUILD)/8_stitch.odb top-always
-	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/htree.tcl $(TOP_COMMON) $(TOP_VIEWS))
+	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/htree.tcl flow/common/chains.tcl flow/common/reorder.tcl $(TOP_COMMON) $(TOP_VIEWS))
 
 $(TOP_BUILD)/9_cts.odb: $(TOP_BUILD)/9_cts.stamp
 	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/cts.tcl)

@@ -26,6 +26,11 @@ model = ["tb/sram/fakeram_256x128.v"]
 name = "fakeram7_64x28"
 model = ["tb/sram/fakeram7_64x28.v"]
 
+# SRAMs of the other partition, which the top's testbench also builds
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/sram/fakeram_256x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

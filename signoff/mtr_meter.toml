@@ -18,6 +18,19 @@ sdc = ["constraints/mtr_meter.shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/sram/fakeram_256x64.v"]
 
+# SRAMs of the other partition, which the top's testbench also builds
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/sram/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/sram/fakeram7_64x28.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

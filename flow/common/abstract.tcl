@@ -36,33 +36,38 @@ read_spef $build/12_final.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 puts "Timing model written to $views/${level}_$corner.lib"
 
-# Measure the clock arrival at every flop and SRAM clock pin from the clock port
+# Measure the clock arrival at every flop and SRAM clock pin from the clock port,
+# after a full timing update; the model writer leaves the arrivals invalid
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
 set block [ord::get_db_block]
-set sinks [all_registers -clock_pins]
+set sinks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
     lappend sinks [get_pins [$inst getName]/$macro_clock_pin]
+  } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+    lappend sinks [get_pins [$inst getName]/CLK]
   }
 }
-set arrivals {}
+set early {}
+set late {}
 foreach pin $sinks {
   set vertex [lindex [$pin vertices] 0]
   foreach side {min max} {
-    set path [sta::vertex_worst_arrival_path $vertex $side]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
     if {$path eq "NULL" || $path eq ""} {
       flow_fail "no clock arrival at [get_full_name $pin]"
     }
-    lappend arrivals [sta::time_sta_ui [$path arrival]]
+    lappend [expr {$side eq "min" ? "early" : "late"}] [sta::time_sta_ui [$path arrival]]
   }
 }
-set total 0.0
-foreach arrival $arrivals {
-  set total [expr {$total + $arrival}]
-}
+
+# Write the mean and latest of the late arrivals and the earliest of the early ones
 set lines [list \
-  [format "%s_mean_ps %.1f" $corner [expr {$total / [llength $arrivals]}]] \
-  [format "%s_min_ps %.1f" $corner [tcl::mathfunc::min {*}$arrivals]] \
-  [format "%s_max_ps %.1f" $corner [tcl::mathfunc::max {*}$arrivals]] \
+  [format "%s_mean_ps %.1f" $corner [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]] \
+  [format "%s_min_ps %.1f" $corner [tcl::mathfunc::min {*}$early]] \
+  [format "%s_max_ps %.1f" $corner [tcl::mathfunc::max {*}$late]] \
   [format "%s_sinks %d" $corner [llength $sinks]]]
 set out [open $views/clock_insertion_$corner.txt w]
 puts $out [join $lines \n]

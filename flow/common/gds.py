@@ -11,7 +11,7 @@ definition = sys.argv[1]
 output = sys.argv[2]
 lefs = [name for name in sys.argv[4:] if name.endswith(".lef")]
 streams = [name for name in sys.argv[4:] if name.endswith(".gds")]
-allowed_empty = re.compile(r"fakeram_.*")
+allowed_empty = re.compile(r"fakeram7?_.*")
 
 # Read the DEF with the kit's layer map and every LEF named by absolute path, since
 # the technology's own LEF paths count from the DEF's folder and lose the vias

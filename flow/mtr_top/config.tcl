@@ -55,8 +55,8 @@ set legalize_displacement {60 60}
 # placement, so the top's scan_out[9:0] have no arc from any clock in this flow.
 set ::flow_untimed_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}
 
-# Routing: clocks of the local tree on M4 to M7
-set clock_layers M4-M7
+# Routing: clock nets above the leaves on M6 and M7, as the H-tree
+set clock_layers M6-M7
 set route_adjustment 0.25
 set hold_margin_ps 10
 
@@ -71,6 +71,7 @@ set htree_trim_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set htree_stage_cell BUFx2_ASAP7_75t_L
 set htree_layers {M6 M7}
+set htree_layer_span_um 20
 set htree_tolerance_ps 3
 set htree_tap_mismatch_ps 30
 # Insertion of the top's and the strip's trees from their taps, until they are built

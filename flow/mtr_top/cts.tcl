@@ -2,6 +2,7 @@
 
 source $::env(FLOW_ROOT)/flow/mtr_top/setup.tcl
 source $::env(FLOW_ROOT)/flow/common/chains.tcl
+source $::env(FLOW_ROOT)/flow/common/reorder.tcl
 set start [clock seconds]
 top_open 8_stitch
 set_dont_use $kit_dont_use
@@ -34,6 +35,9 @@ clock_tree_synthesis -clk_nets [join $local_nets " "] -buf_list $cts_buffers \
   -root_buf [lindex $cts_buffers end] -sink_clustering_enable -repair_clock_nets
 delete_clock [get_clocks clk_top_root]
 puts "Clock tree: local trees built after [expr {[clock seconds] - $start}] s"
+
+# Legalize the tree's buffers before they are measured
+detailed_placement -max_displacement $legalize_displacement
 
 # Sort the registers of each local tree into groups: those behind one clock
 # gate, and the ungated ones on one leaf net
@@ -70,6 +74,31 @@ proc cts_group_means {groups} {
   }
   return $means
 }
+
+# Put one delay stage between the loads (instance/pin) and the net that drives
+# them, at the first load; insert_buffer crashes on these nets
+proc cts_add_stage {loads} {
+  global htree_stage_cell cts_stages
+  set block [ord::get_db_block]
+  set iterms [lmap pin $loads {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+    [$block findInst $inst_name] findITerm $pin_name
+  }]
+  set parent [[lindex $iterms 0] getNet]
+  incr cts_stages
+  set stage [odb::dbInst_create $block [[ord::get_db] findMaster $htree_stage_cell] clk_delay_$cts_stages]
+  $stage setLocation {*}[[[lindex $iterms 0] getInst] getLocation]
+  $stage setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_delay_$cts_stages]
+  $net setSigType CLOCK
+  [$stage findITerm A] connect $parent
+  [$stage findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+set cts_stages 0
 set stage_ps 0.0
 for {set round 1} {$round <= 3} {incr round} {
   set means [cts_group_means $gated]
@@ -89,12 +118,13 @@ for {set round 1} {$round <= 3} {incr round} {
         set loads [dict get $gated $group]
       }
       for {set stage 0} {$stage < $count} {incr stage} {
-        insert_buffer -buffer_cell $htree_stage_cell -load_pins $loads
+        cts_add_stage $loads
       }
       dict set added $group $count
     }
   }
   if {![dict size $added]} break
+  detailed_placement -max_displacement $legalize_displacement
   estimate_parasitics -placement
   set later [cts_group_means [dict filter $gated script {group pins} {dict exists $added $group}]]
   set stage_ps [expr {[tcl::mathop::+ {*}[lmap {group count} $added {
@@ -144,11 +174,16 @@ foreach tap {top strip} {
 htree_trim $htree_insertion
 htree_report $htree_insertion
 flow_set_rc
+detailed_placement -max_displacement $legalize_displacement
 foreach inst [$block getInsts] {
   if {[string match htree_* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
+
+# Reorder the chains by clock leaf, now that the leaves are known
+chain_reorder {scan_in[10] scan_in[11]}
+chain_check {scan_in[10] scan_in[11]} {clk axi_clk}
 
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1
@@ -156,9 +191,17 @@ flow_read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup, then hold with a margin at both corners
+# Repair setup, then hold with a margin at both corners. With both corners in
+# one session, axi_clk gets the SS latency up to the divider at FF too, which
+# makes hold from clk to axi_clk look 150 ps worse at FF than it is. Those paths
+# are left out of this repair and reported below, to be judged one corner at a
+# time.
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps
+set_false_path -hold -from [get_clocks clk] -to [get_clocks axi_clk]
+# The top needs more hold buffers than the repair's default limit of a fifth of
+# the instances (RSZ-0060 at 4,991 buffers).
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 40
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks axi_clk]
 puts "Clock tree: repaired after [expr {[clock seconds] - $start}] s"
 
 # Legalize the clock and repair buffers around the fixed H-tree
@@ -178,6 +221,15 @@ foreach corner {ss ff} {
   set scene [sta::find_scene $corner]
   lappend lines [format "setup_wns_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
   lappend lines [format "hold_wns_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  foreach {from to} {clk clk clk axi_clk axi_clk clk axi_clk axi_clk} {
+    foreach side {max min} {
+      set path [find_timing_paths -path_delay $side -from [get_clocks $from] -to [get_clocks $to] -scenes $corner]
+      if {[llength $path]} {
+        lappend lines [format "%s_wns_%s_%s_to_%s_ps %.1f" [expr {$side eq "max" ? "setup" : "hold"}] $corner $from $to \
+          [sta::time_sta_ui [[lindex $path 0] slack]]]
+      }
+    }
+  }
 }
 
 # Report insertion and skew over both levels: the top's registers as timed, and

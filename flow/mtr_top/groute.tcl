@@ -8,10 +8,10 @@ set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
-# Route signals on M2 to M7; the H-tree keeps to M6 and M7
+# Route signals on M2 to M7. OpenROAD has no layer range for a single net, so every
+# clock net above the leaves keeps to M6 and M7 with the H-tree.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-top_htree_layers
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 flow_report 10_groute_first

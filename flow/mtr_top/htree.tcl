@@ -13,7 +13,8 @@ foreach {master views} [list mtr_meter $::env(TOP_METER_VIEWS) mtr_lookup $::env
   set in [open $file]
   foreach line [split [read $in] \n] {
     if {[string trim $line] eq ""} continue
-    if {![regexp {^\s*(ss|ff)_(mean|min|max)_ps\s+([0-9]+(?:\.[0-9]*)?)\s*$} $line -> corner kind value]} {
+    if {[regexp {^\s*(ss|tt|ff)_sinks\s+[0-9]+\s*$} $line]} continue
+    if {![regexp {^\s*(ss|tt|ff)_(mean|min|max)_ps\s+([0-9]+(?:\.[0-9]*)?)\s*$} $line -> corner kind value]} {
       flow_fail "$file: unreadable line '$line'"
     }
     dict set insertion $master $corner $kind $value
@@ -395,7 +396,7 @@ proc htree_trim {insertions} {
 
 # Write the tap report, and the H-tree's nets with their layers for the router
 proc htree_report {insertions} {
-  global build htree_layers htree_tap_pins
+  global build htree_layers htree_tap_pins htree_layer_span_um
   set block [ord::get_db_block]
   set_wire_rc -clock -layers $htree_layers
   estimate_parasitics -placement
@@ -452,17 +453,18 @@ proc htree_report {insertions} {
   close $out
   puts [join $lines \n]
 
-  # List every H-tree net once, with its layers and span
+  # List every H-tree net once with its span; the long ones keep to the H-tree
+  # layers, and the short links between stages are left to the router
   set out [open $build/htree_nets.txt w]
-  puts $out "# H-tree nets and their layers (horizontal vertical), written by flow/mtr_top/htree.tcl"
+  puts $out "# H-tree nets: name, span (um), layers (horizontal vertical, or any); written by flow/mtr_top/htree.tcl"
   set listed {}
   foreach net $nets {
     set name [$net getName]
     if {$name in $listed} continue
     lappend listed $name
     set box [$net getTermBBox]
-    puts $out [format "%-24s %s %.1f" $name [join $htree_layers " "] \
-      [expr {([$box dx] + [$box dy]) / double([$block getDbUnitsPerMicron])}]]
+    set span [expr {([$box dx] + [$box dy]) / double([$block getDbUnitsPerMicron])}]
+    puts $out [format "%-24s %6.1f %s" $name $span [expr {$span >= $htree_layer_span_um ? [join $htree_layers " "] : "any"}]]
   }
   close $out
 }
