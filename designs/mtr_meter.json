@@ -80,7 +80,10 @@
     "timescale": "1ns/1ps"
   },
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_64x28"
   ],
   "flow": {
     "config": "flow/flow.mk",

@@ -191,3 +191,10 @@ handoff: top-final meter-final lookup-final
 	done
 	@cat build/mtr_top/12_final.v build/mtr_meter/12_final.v build/mtr_lookup/12_final.v > $(HANDOFF)/netlist/mtr_top_all_levels.v
 	@find $(HANDOFF) -type f | sort | sed 's/^/handoff: /'
+
+# Pictures of the routed levels for runs/
+.PHONY: routed-pictures
+routed-pictures:
+	@for level in mtr_meter mtr_lookup mtr_top; do \
+	  FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/common/routed_picture.py build/$$level/12_final.gds runs/$$level-routed.png 1200 || exit 1; \
+	done

@@ -120,3 +120,7 @@ Records
 - top-synth-names, top-fences, top-channels, top-density: top synthesis and floorplan.
 - top-partition-views, top-scan-enable: the top's untimed scan outputs and its
   scan enable, with the decisions that followed.
+- meter-outline: the meter widened to 139.5 um after global routing failed to converge.
+- partition-sram-clocks: SRAM clock buffers, hold repair and the lookup's profile stack.
+- partition-signoff: the first full sign-off of both routed partitions.
+- top-groute-congestion: the top's clock tree and its global route, stopped unconverged.

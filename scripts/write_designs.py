@@ -42,7 +42,7 @@ def main():
                         flow={"config": "flow/mtr_top.mk", "sdc": ["constraints/mtr_top.func.sdc"]}),
     }
 
-    # Describe each partition, tested in place by the top's bench
+    # Describe each partition, tested in place by the top's bench, which builds every SRAM
     for name, own, instance in (("mtr_lookup", lookup, "dut.u_lookup"), ("mtr_meter", meter, "dut.u_meter0")):
         rest = [path for path in shared + lookup + meter + top if path not in shared + own]
         partition = {key: value for key, value in common.items() if key != "more_resets"}
@@ -50,8 +50,7 @@ def main():
                              bench={"top": "mtr_tb", "files": rest + bench_files, "inc": [], "data": [],
                                     "instance": instance, "seconds": 40, "plusargs": plusargs,
                                     "timescale": "1ns/1ps"},
-                             macros=[macro for macro in MACROS
-                                     if (macro == "fakeram_256x64") == (name == "mtr_meter")],
+                             macros=MACROS,
                              flow={"config": "flow/flow.mk", "sdc": [f"constraints/{name}.func.sdc"]})
 
     # Write them
