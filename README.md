@@ -18,45 +18,44 @@ east end, the reorder buffer.
 
 ## Status
 
-The trial netlist is in at full size: every unit and all 27 SRAMs, synthesized
-and placed at all three levels on the designed floorplan, with the scan chains
-stitched by location after placement. Hold repair, clock trees, routing, GDS and
-a full sign-off run have not been done yet, so the design is not signed off. The
-RTL is not frozen.
+Both partitions are routed to GDS and have had one full sign-off run each, in
+both modes (runs/partition-signoff.rst). Neither is signed off: the misses are
+listed in signoff/pending. The top has its scripted H-tree and clock tree, but
+its global route did not converge and was stopped (runs/top-groute-congestion.rst),
+so the top has no GDS and no sign-off run, and flat timing across the levels has
+not been run. The RTL is not frozen.
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column, made on the tree of
-commit 1eedb3c; the scan stitch and shift figures come from the commit that
-adds the stitch stage, which leaves the earlier stages unchanged. Timing after placement uses ideal clocks and the SRAMs'
-typical-only Liberty with a 10% derate, so every slack figure is an estimate.
+Partition figures come from `signoff run signoff/mtr_meter.toml --record` and
+`signoff run signoff/mtr_lookup.toml --record` on commit c806bd7's flow
+(`make meter-final`, `make lookup-final`), and from `make targets` on their
+final databases. The SRAMs have a typical view only, so every slack that touches
+them is an estimate. Top figures are from its clock tree stage with placement
+parasitics, also estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | Throughput, random meters, a fifth on eight hot meters | at least 0.9 per cycle | 0.999 | bench `test=workload` |
 | Latency, acceptance to `verdict_valid`, idle block | at most 30 cycles | 25 | bench `test=workload` |
-| Setup at SS after placement, `mtr_meter` | WNS no worse than -47 ps at this step | +153.5 ps | `make meter-place` |
-| Setup at SS after placement, `mtr_lookup` | same | +221.0 ps | `make lookup-place` |
-| Setup at SS after placement, `mtr_top` (partition views) | same | -10.1 ps | `make top-place` |
-| Cells, `mtr_meter` (`WINDOW_DEPTH` 18) | estimate 20,000, ceiling 40,000 | 20,155 at synthesis | runs/window-depth.rst |
-| Cells, `mtr_lookup` | estimate 19,000, ceiling 38,000 | 6,604 at synthesis | `make lookup-synth` |
-| Cells, `mtr_top` | estimate 13,000, ceiling 26,000 | 18,552 at synthesis | `make top-synth` |
-| Partition utilization | start at 54% | meter 64.8%, lookup 22.0% | `make meter-place`, `make lookup-place` |
-| Plain channels between partitions | at most 12 um | 12.0 um west, 5.0 um central | `make top-place` |
-| SLVT share of cells | at most 35% | meter 18.0%, lookup 11.2% (placed) | `make meter-place`, `make lookup-place` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | `signoff run --only mutants` |
-| Coverage, lines and branches | at least 90% | 100% and 100% | `signoff run --only coverage` |
-| Scan shift through every chain | every chain returns its pattern | 16 of 16 chains | `make scan-shift` (runs/scan-stitch.rst) |
-| Insertion delay | at most 595 ps, 714 ps through the divider | not measured | |
-| Skew across both levels | at most 100 ps | not measured | |
-| Hold, flat, 5% OCV at SS and FF | closed | not measured (before hold repair: -40.4 ps at FF in the meter) | |
-| Hold buffers | under 10% of cell area | not measured | |
-| Static IR drop | at most 3% per rail (2% top, 1% partition) | not measured | |
-
-The lookup partition came out at a third of its estimate, and its utilization
-is set by the footprint of its eleven macros, not by its logic. The meter
-partition is above the 54% start. Both are discussed in the specification's
-Sizes and Floorplan sections, and the outline will be fixed at RTL freeze.
+| Setup, routed, worst mode and corner | 0 ps | meter -18.4 ps, lookup +13.7 ps; top not routed | sign-off runs |
+| Hold, routed | 0 ps | meter +8.7 ps, lookup +3.2 ps | sign-off runs |
+| Port skew in a partition | at most 47 ps | meter passes, lookup 62 ps | sign-off runs |
+| DRC, LVS, routing | clean | clean at both partitions | sign-off runs |
+| Static IR drop | 1% per partition, 2% top | both partitions pass; top not run | sign-off runs |
+| Cells, `mtr_meter` (`WINDOW_DEPTH` 18) | estimate 20,000, ceiling 40,000 | 20,151 at synthesis | sign-off run |
+| Cells, `mtr_lookup` | estimate 19,000, ceiling 38,000 | 6,607 at synthesis | sign-off run |
+| Cells, `mtr_top` | estimate 13,000, ceiling 26,000 | 18,547 at synthesis | `make top-synth` |
+| Partition utilization | start at 54% | meter 53.8% placed (139.5 x 67.5 um), 59.9% routed; lookup 26.0% routed | runs/meter-outline.rst, `make targets` |
+| Plain channels between partitions | at most 12 um | 11.9 um west (before snapping), 5.1 um central | `make top-final` floorplan |
+| SLVT share of cells | at most 35% | meter 16.2%, lookup 11.2% | `make targets` |
+| Hold cells, share of cell area | under 10% | meter 6.06%, lookup 9.53% | `make targets` |
+| Mutants caught | 85% at the partition | meter 24 of 30; lookup passes | sign-off runs |
+| Coverage, lines and branches | at least 90% | passes (in CI) | `signoff run --only coverage` |
+| Insertion delay | at most 595 ps, 714 ps through the divider | top estimate 470 ps mean (500 max), AXI 599 ps mean (614 max) | top clock tree report |
+| Skew across both levels | at most 100 ps | 121 ps at SS (estimate) | top clock tree report |
+| Flat hold, 5% OCV | closed | not run (the top is not routed) | `make flat-timing` |
+| Four-state reset simulation | no control output unknown | passes | `make reset-sim` (in CI) |
 
 ## Layout
 
@@ -65,6 +64,8 @@ Sizes and Floorplan sections, and the outline will be fixed at RTL freeze.
 | `mtr_meter` placed | runs/mtr_meter-placed.png |
 | `mtr_lookup` placed | runs/mtr_lookup-placed.png |
 | `mtr_top` placed | runs/mtr_top-placed.png |
+| `mtr_meter` routed | runs/mtr_meter-routed.png |
+| `mtr_lookup` routed | runs/mtr_lookup-routed.png |
 
 ## Repository
 
@@ -97,6 +98,11 @@ it.
 | `make meter-place`, `make lookup-place` | a partition from RTL to detailed placement |
 | `make top-place` | the top to detailed placement, with the partitions' views |
 | `make flow-check` | shows the flow stopping on each kind of bad input |
+| `make meter-final`, `make lookup-final` | a partition through clock tree, routing, fill, GDS and its timing views |
+| `make top-final`, `make handoff` | the top to GDS, and the hand-off views of every level |
+| `make targets LEVEL=...` | hold-cell share, SLVT share, utilization and channel widths of a database |
+| `make flat-timing`, `make clock-insertion` | setup, hold and clock insertion across the levels, on the sign-off runs' netlists and parasitics |
+| `make reset-sim` | the four-state reset simulation in Icarus |
 
 ## Tools
 
@@ -106,7 +112,9 @@ it.
 | Yosys with `read_slang` | synthesis |
 | OpenROAD | floorplan to placement |
 | Verilator | the testbench |
-| KLayout (Python module) | layout pictures |
+| KLayout (Python module) | GDS streaming and layout pictures |
+| Icarus Verilog 13 | the four-state reset simulation |
+| OpenSTA (`sta`) | flat timing across the levels |
 | Python 3.11, pytest | reference model and project checks |
 | rumur | the Murphi models (`make model`) |
 | the ASAP7 kit in `$FLOW_HOME/platforms/asap7` | cells, SRAM views, technology |
