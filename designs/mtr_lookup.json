@@ -75,7 +75,8 @@
       "+test=axi_reset +seed=8",
       "+test=rob_full +seed=9",
       "+test=long_idle +seed=10",
-      "+test=review_cases +seed=11"
+      "+test=review_cases +seed=11",
+      "+test=window_credit +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -7,10 +7,12 @@ it and recomputing its budgets. Rows D1 to D15 come from that review and rows S1
 to S4 from a second review of the plan. Rows P1 to P14 were found while the
 numbers of the specification were derived and while the first Murphi models
 were built. Row P15 was found by the handshake model once it followed the RTL,
-and row P16 by the top's placement runs. A serious fault gives a wrong verdict,
+row P16 by the top's placement runs, rows P17 to P21 by the first runs
+through the clock tree and routing, and row P22 by a testbench run added for
+the mutation check. A serious fault gives a wrong verdict,
 a hang or a missed target. Every other fault is minor. No requirement was eased.
 
-Testbench runs are named by their plusarg (``test=...``), and all 11 runs pass
+Testbench runs are named by their plusarg (``test=...``), and all 12 runs pass
 on the current RTL. ``make model`` runs the two Murphi models,
 ``meter_pipeline`` and ``op_handshake``, with their fault variants (Egersund-MTR
 specification, section Model checking). Model tests are the reference model's
@@ -129,11 +131,13 @@ check that covers each row. Its results are kept in the run records.
        4,257 um2. 20,000 cells need about 2,750 um2, which is 64.5%, not 54%.
      - serious
      - Outline 372.6 x 149.04 um, meters 126 x 67.5 um, lookup 97.5 x 149.04
-       um, planned at 54.1% and 54.8%. Placed, the meter is at 64.8%, above
-       the 54% start, because its plain channels and halos take rows and the
-       scan-enable tree adds buffers. The lookup is at 22.0%, bounded by its
-       macros (Egersund-MTR specification, section Utilization). The row stays
-       open until RTL freeze fixes the outline.
+       um, planned at 54.1% and 54.8%. Placed at 126 um, the meter was at
+       64.8%, because its plain channels and halos take rows and the
+       scan-enable tree adds buffers, and its global route did not converge
+       after the clock tree (row P18). The meter is now 139.5 x 67.5 um at
+       53.8% placed and the outline 399.6 x 149.04 um. The lookup is at 26.0%
+       routed, bounded by its macros (Egersund-MTR specification, section
+       Utilization).
      - ``scripts/check_floorplan.py`` (fails above 65%)
    * - D13
      - Divider at the top's balanced tap. 550 ps to the divider, 80 ps
@@ -351,21 +355,71 @@ check that covers each row. Its results are kept in the run records.
        so its loads are timed in shift mode at 10 ns only. The partitions keep
        the 300 ps budget on their own ``scan_en`` inputs.
      - the top's final placement with its functional constraints (runs table)
+   * - P17
+     - An SRAM clock pin that faces a plain channel has no row beside it. Its
+       clock buffer was legalized 29 um away and its net routed round the
+       neighbouring macro, so the meter's outer sub-banks missed hold by up to
+       106 ps at global route (run record partition-sram-clocks).
+     - serious
+     - Each SRAM clock pin gets a BUFx16f within 8 um of the pin, or at the
+       mouth of the plain channel below the macro, fed from the nearest net
+       that feeds a leaf buffer.
+     - partition sign-off, hold and clocks checks
+   * - P18
+     - The meter placed at 64.8% in 126 x 67.5 um rose to 72.9% with the clock
+       tree and 1,894 hold cells, and its global route did not converge (run
+       record meter-outline).
+     - serious
+     - The meter is 139.5 um wide, placed at 53.8%, and the outline grows to
+       399.6 um.
+     - ``scripts/check_floorplan.py``, partition global route
+   * - P19
+     - Repair buffers and their nets took the same names, so a partition's
+       SPEF named a net that the top's netlist knew as an instance, and the
+       merged parasitics for flat timing could not be matched.
+     - minor
+     - Repair nets are named after their buffer with a ``_net`` suffix.
+     - ``make flat-check`` (``unmatched_pin``, ``tiny_merged``)
+   * - P20
+     - The top's chains, stitched by location, crossed between clock leaves at
+       4,660 of 5,729 links, and each such link saw the leaves' skew on its
+       hold check. Hold repair then took 7,728 cells.
+     - serious
+     - The chains are reordered by clock leaf after the tree is built (599
+       links between leaves), and hold repair took 1,562 cells (run record
+       top-groute-congestion).
+     - the top's clock tree stage (chain check and hold-cell count)
+   * - P21
+     - The router keeps every clock net that drives no register to the clock
+       layers. With the H-tree's layers (M6 and M7) as the clock layers, the
+       local trees' 900 nets were held there too, and the top's global route
+       did not converge (run record top-groute-congestion).
+     - serious
+     - The local trees' nets are marked as signals while they are globally
+       routed, so only the H-tree's long nets keep to M6 and M7.
+     - the top's global route and its H-tree layer report
+   * - P22
+     - The dispatch leaves reset two cycles before the partitions' own reset
+       registers, and the walker sent its first visit to ``u_meter0`` while
+       that partition was still in reset. The visit and its window credit were
+       lost until the next core reset (``test=window_credit``: "miss 17 of the
+       burst took 30 cycles, not 25, with 18 window credits").
+     - serious
+     - The walker sends no visit until every partition's reset register is
+       released.
+     - ``test=window_credit``
 
 Gaps in the checks
 ------------------
 
-Signoff's mutation check kills 28 of 30 mutants, 18 of 20 in control logic, and
-the testbench covers 834 of 834 lines and 288 of 288 branches. Three of the
-four surviving mutants change the countdown of a single window entry. One loads
-5 instead of 7 into one entry of ``u_meter0``, which then writes back two cycles
-early and can lose a loop result. One stops an entry of ``u_meter1`` from
-counting down, which keeps that entry and its credit in use until a core reset.
-The testbench does not drive every entry of every window through a short-gap
-write-back, and the pipeline model, which catches a countdown of 6 (meter fault
-15), has only two or three entries. The third changes the countdown's reset
-value in one entry, which has no effect because an entry settles only while it
-is valid and its countdown is set at allocation. The fourth inverts
-``core_ready_visible``, the copy of ``core_ready`` that gates the AXI readies.
-The handshake model finds that term redundant, and the survivor has not been
-examined further.
+Signoff's mutation check at ``mtr_meter`` kills all 30 mutants of its draw and
+19 of 20 in control logic, after the bench gained ``test=window_credit``, wider
+buckets in ``test=same_meter`` and a tick crossing of 2^18 in
+``test=long_idle``. The surviving control mutant holds a sub-bank's enable on
+for a hit at M0. The sub-bank is then read with its write enable low, and the
+data is used by no request, so no output changes; only the SRAM's pins and
+power see it.
+
+``test=window_credit`` covers partitions 0 and 1 with every sub-bank and every
+window position, and partitions 2 and 3 with one sub-bank each. After a core
+reset it bursts on one sub-bank of every partition only, with one reset length.

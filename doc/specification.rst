@@ -761,7 +761,10 @@ while logic behind it is in reset. ``desc_ready`` and the AXI ready outputs stay
 low until every reset register behind them is released. The AXI readies are
 also gated by a ``clk`` register that is 1 only when every reset register is
 released (STATUS.READY), which the handshake model finds redundant with the
-divider's restart and which is kept as margin.
+divider's restart and which is kept as margin. The dispatch leaves reset two
+cycles before the partitions' own reset registers, so the walker sends no visit
+until every partition is released. A visit sent earlier would be dropped by a
+partition still in reset, and its window credit with it.
 
 .. list-table::
    :header-rows: 1
@@ -1268,6 +1271,12 @@ themselves were run only in the models.
    * - a core reset with a COMMAND write in flight, and the first access after it
      - AXI reset asserted by the core reset, lost command
      - ``test=core_reset``
+   * - bursts of misses on one partition after power-up and after a core
+       reset, on every partition and sub-bank, against the lone-descriptor
+       latency
+     - a window credit lost at reset, an entry's countdown or write-back
+       eligibility stuck
+     - ``test=window_credit``
    * - the age clamp on a meter idle for 2^23 ticks
      - no clamp, clamp without the forward
      - not repeated: no run lasts 2^23 ticks; ``test=long_idle`` checks that the
@@ -1337,7 +1346,7 @@ against the plan's 115,000.
 Floorplan
 =========
 
-The outline is 372.6 x 149.04 um (2.5:1), long west to east between the parser
+The outline is 399.6 x 149.04 um (2.7:1), long west to east between the parser
 and the queue manager. Its height is two meter rows and the spine (67.5 + 14.04
 + 67.5 um, 276 row pairs). Heights are whole row pairs (0.54 um), so mirrored
 partitions keep the rail order. The outline is fixed at RTL freeze from the
@@ -1367,38 +1376,38 @@ placed by the top's floorplan stage.
      - R0
      - 11 SRAMs, 97.5 x 149.04
    * - west channel
-     - 103.548 to 115.560
+     - 103.548 to 115.452
      - both meter rows
      - (top)
      - the lookup's outputs on their way into the spine, the operation
        registers, the AXI slave
    * - ``u_meter1``
-     - 115.560 to 241.560
+     - 115.452 to 254.952
      - 0 to 67.50
      - MX
-     - 126 x 67.5
+     - 139.5 x 67.5
    * - ``u_meter0``
-     - 115.560 to 241.560
+     - 115.452 to 254.952
      - 81.54 to 149.04
      - R0
-     - 126 x 67.5
+     - 139.5 x 67.5
    * - central gap
-     - 241.560 to 246.582
+     - 254.952 to 260.082
      - both meter rows
      - (top)
      - buffers of the ports above and below it
    * - ``u_meter3``
-     - 246.582 to 372.582
+     - 260.082 to 399.582
      - 0 to 67.50
      - R180
-     - 126 x 67.5
+     - 139.5 x 67.5
    * - ``u_meter2``
-     - 246.582 to 372.582
+     - 260.082 to 399.582
      - 81.54 to 149.04
      - MY
-     - 126 x 67.5
+     - 139.5 x 67.5
    * - spine
-     - 103.548 to 372.6
+     - 103.548 to 399.6
      - 67.50 to 81.54
      - (top)
      - stations, dispatch FIFO, walker, reorder buffer at the east end,
@@ -1409,12 +1418,12 @@ west to east. The west strip is 112 sites (6.048 um). The lookup's 302 outputs,
 clock and controls leave its east edge between y 20 and 63 um, below the spine,
 and turn north in the west channel. At 70% use of M3, M5 and M7 (64 tracks per
 um together) they need 6.7 um, 7.4 um with straps and 8.5 um with both halos.
-The channel is made 12 um, the limit for a channel in the requirements, section
-Floorplan, because the dispatch FIFO spills into it and the operation registers
+The channel is made 11.9 um, under the 12 um limit for a channel in the
+requirements, section Floorplan, because the dispatch FIFO spills into it and the operation registers
 and the AXI slave sit there too (run record top-channels). The east meters stand
 one M3 pitch (0.036 um) short of the east edge, so that the mirrored copies stay
 inside the outline when they are snapped onto the tracks, and the central gap
-takes what is left (5.0 um). No net crosses the gap outside the spine.
+takes what is left (5.1 um). No net crosses the gap outside the spine.
 
 The top is in two pieces, the west strip and the area east of the lookup. They
 are joined by wires on M6 and M7 over the lookup, and the strip is to have its
@@ -1564,9 +1573,10 @@ left after the macros, their halos and the row pieces too short to use. The
 plan estimated it from the planned cell counts at an average of 0.127 um2 per
 cell, scan included, with a 2 um halo on all four sides of every macro. The
 floorplan check (``scripts/check_floorplan.py``) measures it on the placed
-partitions and fails above 65%. The measured figures are from the partitions'
-final placement runs, before the clock tree and hold repair (Runs, and run
-records meter-scan-enable-tree and lookup-floorplan-congestion).
+partitions and fails above 65%. ``make targets`` measures the same figure on
+the routed partitions, where the clock tree, hold buffers and repair have been
+added. Both figures below are from the partitions' final runs (``make
+meter-final``, ``make lookup-final``).
 
 .. list-table::
    :header-rows: 1
@@ -1574,41 +1584,36 @@ records meter-scan-enable-tree and lookup-floorplan-congestion).
 
    * - Region
      - Area (um2)
-     - Rows for cells, plan / measured (um2)
-     - Cells, plan / measured (um2)
-     - Utilization, plan / measured
-   * - ``mtr_meter``, 126 x 67.5
-     - 8,505.0
-     - 4,692.5 / 4,418.3
-     - 2,540 / 2,861.2
-     - 54.1% / 64.8%
+     - Rows for cells (um2)
+     - Cells, plan / routed (um2)
+     - Utilization, plan / placed / routed
+   * - ``mtr_meter``, 139.5 x 67.5
+     - 9,416.3
+     - 5,322.3
+     - 2,540 / 3,187.6
+     - 54.1% / 53.8% / 59.9%
    * - ``mtr_lookup``, 97.5 x 149.04
      - 14,531.4
-     - 4,404.8 / 5,835.1
-     - 2,413 / 1,284.0
-     - 54.8% / 22.0%
+     - 5,799.2
+     - 2,413 / 1,507.1
+     - 54.8% / 22.0% / 26.0%
 
 A 256x64 macro is 16.72 x 42 um, a 256x128 macro 16.72 x 84, a 256x32 macro
 8.36 x 42 and a 64x28 macro 14.63 x 6. The earlier meter region of 118 x 64 um
 would have started at 67.9%, far above the 54% start of the requirements,
-section Floorplan, and the meter region was enlarged to 126 x 67.5 um for it.
-The plan put the top's own rows (west strip and spine, 4,671.4 um2) at 43.5%.
+section Floorplan. At 126 x 67.5 um the placed meter was at 64.8%, because its
+plain channels and halos take rows and the scan-enable tree adds buffers, and
+after the clock tree and 1,894 hold cells its global route did not converge
+(run record meter-outline). The meter is therefore 139.5 um wide, which puts
+it at 53.8% after placement. The clock tree, 1,897 hold cells and repair bring
+it to 59.9% once routed.
+
+The lookup is at 26.0% routed, far below the start, because its cells are a
+third of the estimate while its area is bounded by the footprint of its eleven
+macros. The four 84 um indirection macros and their two channels set its width
+and the outline sets its height, so it cannot shrink without a new arrangement
+of the macros. The plan put the top's own rows (west strip and spine) at 43.5%.
 They are measured by the top's placement runs (Runs).
-
-The meter is at 64.8%, above the 54% start and just under the check's limit of
-65%. Its rows are 274 um2 fewer than planned, because the plain channels beside
-the outer sub-banks are closed to cells and the halos above the sub-banks run
-up to the north edge. Its cells take 321 um2 more than planned, with 20,448
-placed cells, 810 tap cells and the scan-enable tree's 364 buffers among them.
-The clock tree and the hold buffers are still to come (hold WNS -28.4 ps at SS
-and -40.4 ps at FF before repair, estimates), so the meter is likely to pass 65%
-unless its outline grows or its logic shrinks.
-
-The lookup is at 22.0%, far below the start, because its cells are a third of
-the estimate while its area is bounded by the footprint of its eleven macros.
-The four 84 um indirection macros and their two channels set its width and the
-outline sets its height, so it cannot shrink without a new arrangement of the
-macros.
 
 Channels and pin edges
 ----------------------
@@ -1797,8 +1802,12 @@ The top has the same rails and M5 straps in its own rows, and a mesh of 1.6 um
 straps on M8 and M9, one VDD and one VSS strap every 10.8 um, placed so that
 both nets run over the spine. Via stacks join the mesh to the top's M5 straps
 and to every partition's M5 straps, and the M9 straps are the top's supply pins.
-Static IR drop is measured by signoff on the routed grid, which has not been
-built yet.
+The block is fed through bumps on a 25 x 50 um grid with the rails alternating
+along each row, so each rail's bumps are 50 um apart both ways. Each bump is a
+16 um pad over the M9 straps of its net. ``make top-bumps`` writes the IR-drop
+sources of the top's sign-off configuration from the built grid, three points
+on every M9 strap under a pad (24 VDD and 21 VSS pads on the 399.6 um outline).
+Static IR drop is measured by signoff on the routed grid of each level.
 
 Scan
 ====

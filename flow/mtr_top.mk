@@ -62,6 +62,11 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.stamp
 
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 
+# IR-drop sources under the bumps, from the top's grid; the output is committed
+.PHONY: top-bumps
+top-bumps: $(TOP_BUILD)/3_pdn.odb
+	openroad -no_init -no_splash -exit -python scripts/write_bumps.py $< signoff/mtr_top.bumps.toml
+
 # Scan flop swap
 $(TOP_BUILD)/4_scan.stamp: $(TOP_BUILD)/3_pdn.odb top-always
 	@$(call top_stamp,$< $(TOP_FLOW)/scan.tcl $(TOP_COMMON))

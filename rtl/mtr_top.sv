@@ -220,6 +220,7 @@ module mtr_top (
   mtr_top_dispatch u_dispatch (
     .clk(clk),
     .core_rst_n(core_rst_n),
+    .core_ready(core_ready),
     .scan_en(scan_en),
     .lk_out_valid(lk_out_valid),
     .lk_out_kind(lk_out_kind),

@@ -3,6 +3,7 @@
 module mtr_top_dispatch (
   input  logic              clk,
   input  logic              core_rst_n,
+  input  logic              core_ready,
   input  logic              scan_en,
 
   // Lookup output
@@ -236,9 +237,11 @@ module mtr_top_dispatch (
     assign credit_free[part] = credit[part] != '0;
   end
 
-  // Choose between the head and a visit
+  // Choose between the head and a visit. The dispatch leaves reset two cycles
+  // before the partitions' own reset registers, so no visit goes out until
+  // they are released; a visit sent earlier was dropped with its credit.
   assign visit_partition = walker[1:0];
-  assign visit_ready = credit_free[visit_partition];
+  assign visit_ready = core_ready & credit_free[visit_partition];
   assign head_ready = head_valid & (~head_needs_partition | credit_free[head_partition]);
   assign send_visit = visit_ready & (walker_force | ~head_ready);
   assign head_leave = head_ready & ~(walker_force & visit_ready);

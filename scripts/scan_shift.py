@@ -250,6 +250,12 @@ def testbench(module, ports, chains):
     return "\n".join(lines) + "\n", total
 
 
+# The routed netlist once the level is finished, else the stitched one
+def level_netlist(build):
+    final = os.path.join(build, "12_final.v")
+    return final if os.path.exists(final) else os.path.join(build, "8_stitch.v")
+
+
 def run_level(level, netlist, chains_path, work, threads):
     netlists = [netlist]
     chains = read_chains(chains_path)
@@ -260,7 +266,7 @@ def run_level(level, netlist, chains_path, work, threads):
     # Partition chains pass through the top's ports
     if level == "mtr_top":
         for partition, bits in PARTITION_CHAINS.items():
-            path = os.path.join(ROOT, "build", partition, "8_stitch.v")
+            path = level_netlist(os.path.join(ROOT, "build", partition))
             table = os.path.join(ROOT, "build", partition, "8_stitch.chains")
             if not os.path.exists(path) or not os.path.exists(table):
                 fail(f"{partition} is not stitched, so the top cannot be simulated")
@@ -337,7 +343,8 @@ def run_level(level, netlist, chains_path, work, threads):
 def main():
     parser = argparse.ArgumentParser(description="Shift patterns through the scan chains of stitched netlists")
     parser.add_argument("levels", nargs="+", help="mtr_meter, mtr_lookup or mtr_top")
-    parser.add_argument("--netlist", help="netlist to simulate instead of build/LEVEL/8_stitch.v (one level)")
+    parser.add_argument("--netlist", help="netlist to simulate instead of build/LEVEL/12_final.v, or 8_stitch.v "
+                        "before the level is finished (one level)")
     parser.add_argument("--work", help="work directory instead of build/LEVEL/scan_shift")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -348,7 +355,7 @@ def main():
     passed = failed = 0
     for level in args.levels:
         build = os.path.join(ROOT, "build", level)
-        netlist = args.netlist or os.path.join(build, "8_stitch.v")
+        netlist = args.netlist or level_netlist(build)
         chains = os.path.join(build, "8_stitch.chains")
         for path in (netlist, chains):
             if not os.path.exists(path):

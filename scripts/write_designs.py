@@ -7,7 +7,7 @@ import os
 
 MACROS = ["fakeram_256x64", "fakeram_256x128", "fakeram7_256x32", "fakeram7_64x28"]
 RUNS = ["workload", "same_meter", "low_rate", "ops_traffic", "window_fill", "powerup",
-        "core_reset", "axi_reset", "rob_full", "long_idle", "review_cases"]
+        "core_reset", "axi_reset", "rob_full", "long_idle", "review_cases", "window_credit"]
 
 
 def rtl(pattern):

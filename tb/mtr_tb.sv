@@ -145,6 +145,11 @@ module mtr_tb;
   longint last_accept_cycle = -1;
   longint max_outstanding = 0;
 
+  // Acceptance cycles and latencies, kept while a credit burst runs
+  bit burst_record = 1'b0;
+  longint burst_accept [$];
+  longint burst_latency [$];
+
   // AXI reset as the master sees it
   bit axi_reset_armed = 1'b0;
   bit axi_quiet = 1'b0;
@@ -254,6 +259,12 @@ module mtr_tb;
       next_tag = next_tag + 16'd1;
       spare = random64();
       return {spare[15:0], next_tag, 14'(length), flow.tenant, tuple};
+    endfunction
+
+    // A bucket or burst anywhere in 20 bits, a quarter of them within one packet length
+    function int wide_value();
+      if (random_below(4) == 0) return random_range(0, 16383);
+      return random_range(0, 1048575);
     endfunction
 
     function int traffic_length();
@@ -583,6 +594,7 @@ module mtr_tb;
       accepted_since_reset++;
       last_accept_cycle = cycle_index;
       accept_edges.push_back(edge_count);
+      if (burst_record) burst_accept.push_back(cycle_index);
       u_scoreboard.model.accept(cycle_index, desc_data);
       void'(offer_queue.pop_front());
       head_age = 0;
@@ -599,6 +611,7 @@ module mtr_tb;
       end
       if (accept_edges.size() > 0) begin
         last_latency = edge_count - accept_edges.pop_front();
+        if (burst_record) burst_latency.push_back(last_latency);
       end
       verdicts_seen++;
       u_scoreboard.model.observe(verdict_data);
@@ -1423,6 +1436,30 @@ module mtr_tb;
     end
     wait_drained(20000);
     stim.read_flow_meters();
+
+    // Buckets and bursts across all 20 bits. The first update of each group reads its buckets, the rest chain at gap 1.
+    pattern = {a, b, c, d, e, f, g};
+    for (int round = 0; round < 12; round++) begin
+      wait_drained(20000);
+      for (int profile = 1; profile <= 3; profile++) begin
+        stim.write_profile(profile, (stim.random_below(3) == 0) ? 0 : stim.random_range(1, 3000),
+                           (stim.random_below(3) == 0) ? 0 : stim.random_range(1, 3000), stim.wide_value(),
+                           stim.wide_value());
+      end
+      foreach (pattern[i]) begin
+        stim.write_meter(int'(pattern[i].meter), stim.wide_value(), stim.wide_value());
+      end
+      wait_ops();
+      repeat (3) begin
+        foreach (pattern[i]) begin
+          repeat (stim.random_range(1, 3)) stim.offer(stim.make_desc(pattern[i], stim.random_range(0, 16383)), 0, 0);
+        end
+      end
+      wait_drained(20000);
+      foreach (pattern[i]) begin
+        stim.read_meter(int'(pattern[i].meter));
+      end
+    end
   endtask
 
   // Whole-byte rates down to one byte per tick
@@ -1707,7 +1744,7 @@ module mtr_tb;
   // Meters idle for many ticks, with the age-clamp walker running
   task automatic test_long_idle();
     int meters [$];
-    watchdog_edges = 200000;
+    watchdog_edges = 400000;
     bring_up();
     stim.world_clear(4'd0);
     meters = {stim.new_meter(0, 0), stim.new_meter(1, 1), stim.new_meter(2, 2), stim.new_meter(3, 3), stim.new_meter(0, 3), stim.new_meter(1, 0)};
@@ -1732,13 +1769,15 @@ module mtr_tb;
     wait_drained(20000);
     stim.read_flow_meters();
 
-    // Cross tick 2^17 with every meter written empty, so that every high tick bit counts in the elapsed time
-    $display("NOTE idle up to tick %0d", (1 << 17) - 200);
-    wait_cycles(int'(longint'((1 << 17) - 200) - cycle_index));
-    stim.write_flow_meters(0, 0);
-    stim.push_flows(300, 3);
-    wait_drained(20000);
-    stim.read_flow_meters();
+    // Cross ticks 2^17 and 2^18 with every meter written empty, so that every high tick bit counts in the elapsed time
+    for (int bit_index = 17; bit_index <= 18; bit_index++) begin
+      $display("NOTE idle up to tick %0d", (1 << bit_index) - 200);
+      wait_cycles(int'(longint'((1 << bit_index) - 200) - cycle_index));
+      stim.write_flow_meters(0, 0);
+      stim.push_flows(300, 3);
+      wait_drained(20000);
+      stim.read_flow_meters();
+    end
   endtask
 
   // Both resets released together at power-up
@@ -2334,6 +2373,209 @@ module mtr_tb;
     end
   endtask
 
+  // Window credits: bursts of misses from an idle partition
+  localparam int WINDOW_DEPTH = mtr_pkg::METER_WINDOW_DEPTH;
+  localparam int BURST_LENGTH = WINDOW_DEPTH + 6;
+  localparam int LEAD_IN = 30;
+
+  // Lead in with hits on another partition, which keeps the head ready and so stops visits, until the partition
+  // under test has every credit back. Then every miss of the burst leaves on a credit of its own until they run out.
+  task automatic credit_burst(input flow_t lead, input flow_t burst [$], input bit one_subbank,
+                              input longint idle_latency, input string what);
+    int first_late;
+    wait_drained(20000);
+    wait_cycles(40);
+    burst_accept.delete();
+    burst_latency.delete();
+    burst_record = 1'b1;
+    repeat (LEAD_IN) stim.offer(stim.make_desc(lead, stim.random_range(64, 1500)), 0, 0);
+    foreach (burst[i]) stim.offer(stim.make_desc(burst[i], stim.random_range(64, 1500)), 0, 0);
+    wait_drained(20000);
+    burst_record = 1'b0;
+
+    // Accepted back to back up to the first miss that must wait
+    for (int i = 1; i <= LEAD_IN + WINDOW_DEPTH; i++) begin
+      if (burst_accept[i] != burst_accept[i - 1] + 1) begin
+        fail($sformatf("bench setup: %s: slot %0d accepted at n=%0d after n=%0d", what, i, burst_accept[i],
+                       burst_accept[i - 1]));
+      end
+    end
+
+    // The lead-in and the first WINDOW_DEPTH misses are not delayed
+    for (int i = 0; i < LEAD_IN; i++) begin
+      if (burst_latency[i] != idle_latency) begin
+        fail($sformatf("%s: lead-in descriptor %0d took %0d cycles, not %0d", what, i, burst_latency[i], idle_latency));
+      end
+    end
+    first_late = BURST_LENGTH;
+    for (int i = BURST_LENGTH - 1; i >= 0; i--) begin
+      if (burst_latency[LEAD_IN + i] != idle_latency) first_late = i;
+    end
+    $display("NOTE %s: first delayed miss %0d of %0d", what, first_late, BURST_LENGTH);
+    if (first_late < WINDOW_DEPTH) begin
+      fail($sformatf("%s: miss %0d of the burst took %0d cycles, not %0d, with %0d window credits", what, first_late,
+                     burst_latency[LEAD_IN + first_late], idle_latency, WINDOW_DEPTH));
+    end
+
+    // On one sub-bank no entry is written back while the burst runs, so the next miss waits
+    if (one_subbank && first_late != WINDOW_DEPTH) begin
+      fail($sformatf("%s: miss %0d on one sub-bank was not delayed", what, WINDOW_DEPTH));
+    end
+  endtask
+
+  // Bursts on one partition, whose flows hold BURST_LENGTH flows on each sub-bank from first_subbank up. With all
+  // four sub-banks the mixed bursts run as well.
+  task automatic credit_partition(input int partition, input int first_subbank, input flow_t flows [$],
+                                  input flow_t lead, input longint idle_latency);
+    flow_t burst [$];
+    flow_t odd;
+    int other;
+    int subbanks;
+    subbanks = flows.size() / BURST_LENGTH;
+
+    // Every miss on one sub-bank, each sub-bank twice
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < subbanks; index++) begin
+        burst = flows[index * BURST_LENGTH : index * BURST_LENGTH + BURST_LENGTH - 1];
+        credit_burst(lead, burst, 1'b1, idle_latency, $sformatf("partition %0d, sub-bank %0d, round %0d", partition,
+                                                               first_subbank + index, round));
+        stim.read_meter(int'(burst[0].meter));
+        stim.read_meter(int'(burst[BURST_LENGTH - 1].meter));
+      end
+    end
+    if (subbanks < 4) return;
+
+    // One miss on another sub-bank at each window position, whose write-back nothing holds
+    for (int position = 0; position < WINDOW_DEPTH; position++) begin
+      other = (position % 4 + 1 + (position / 4) % 3) % 4;
+      odd = flows[other * BURST_LENGTH + position];
+      burst = flows[(position % 4) * BURST_LENGTH : (position % 4) * BURST_LENGTH + BURST_LENGTH - 2];
+      burst.insert(position, odd);
+      credit_burst(lead, burst, 1'b0, idle_latency,
+                   $sformatf("partition %0d, sub-bank %0d at position %0d", partition, other, position));
+      stim.read_meter(int'(odd.meter));
+    end
+
+    // Sub-banks in turn, so that several write back in the same cycle once the burst ends
+    burst.delete();
+    for (int i = 0; i < BURST_LENGTH; i++) begin
+      burst.push_back(flows[(i % 2) * BURST_LENGTH + i]);
+    end
+    credit_burst(lead, burst, 1'b0, idle_latency, $sformatf("partition %0d, sub-banks 0 and 1 in turn", partition));
+    burst.delete();
+    for (int i = 0; i < BURST_LENGTH; i++) begin
+      burst.push_back(flows[(i % 4) * BURST_LENGTH + i]);
+    end
+    credit_burst(lead, burst, 1'b0, idle_latency, $sformatf("partition %0d, every sub-bank in turn", partition));
+    credit_burst(lead, flows[0 : BURST_LENGTH - 1], 1'b1, idle_latency,
+                 $sformatf("partition %0d, sub-bank 0 after the turns", partition));
+  endtask
+
+  task automatic test_window_credit();
+    int meters [$];
+    int first_subbank [4];
+    int first_flow [5];
+    flow_t all_flows [$];
+    flow_t partition_flows [$];
+    flow_t lead [4];
+    flow_t burst [$];
+    int tenant;
+    longint latency;
+    longint idle_latency;
+    watchdog_edges = 200000;
+    bring_up();
+    stim.write_config(4'd4, 4'd3, 4'b0011);
+    stim.world_clear(4'd3);
+
+    // BURST_LENGTH meters on every sub-bank of partitions 0 and 1 and on one sub-bank of partitions 2 and 3, each
+    // sub-bank in a tenant of its own. The first tenant of each partition also holds the meter to lead in with.
+    first_subbank = '{0, 0, 2, 3};
+    for (int partition = 0; partition < 4; partition++) begin
+      first_flow[partition] = all_flows.size();
+      for (int subbank = first_subbank[partition]; subbank < 4; subbank++) begin
+        tenant = 200 + partition * 4 + subbank;
+        meters.delete();
+        for (int i = 0; i < BURST_LENGTH; i++) begin
+          meters.push_back(stim.new_meter(partition, subbank));
+        end
+        cold_flows.delete();
+        stim.world_tenant_rules(tenant, 5'b00000, 24 * (tenant - 200), meters, {1, 4},
+                                stim.new_meter(partition, subbank), 1);
+        if (cold_flows.size() != BURST_LENGTH) begin
+          fail($sformatf("bench setup: %0d of %0d rules placed on partition %0d, sub-bank %0d", cold_flows.size(),
+                         BURST_LENGTH, partition, subbank));
+        end
+        all_flows = {all_flows, cold_flows};
+        if (subbank == first_subbank[partition] &&
+            !stim.world_rule(tenant, stim.new_meter(partition, -1), 3, lead[partition])) begin
+          fail($sformatf("bench setup: lead-in rule on partition %0d not placed", partition));
+        end
+      end
+    end
+    first_flow[4] = all_flows.size();
+    stim.world_write();
+    stim.standard_profiles();
+
+    // Distinct buckets in every meter, so that an early write-back shows in the read after
+    foreach (lead[partition]) stim.write_meter(int'(lead[partition].meter), 2000, 4000);
+    foreach (all_flows[i]) begin
+      stim.write_meter(int'(all_flows[i].meter), stim.random_range(0, 4000), stim.random_range(0, 8000));
+    end
+    wait_ops();
+
+    // Latency of a lone descriptor, the same on every partition
+    for (int partition = 0; partition < 4; partition++) begin
+      wait_drained(20000);
+      wait_cycles(48);
+      stim.offer(stim.make_desc(all_flows[first_flow[partition]], 100), 0, 0);
+      wait_drained(20000);
+      latency = last_latency;
+      $display("NOTE idle latency on partition %0d: %0d cycles", partition, latency);
+      if (partition == 0) idle_latency = latency;
+      else if (latency != idle_latency) begin
+        fail($sformatf("lone descriptor on partition %0d took %0d cycles, on partition 0 %0d", partition, latency,
+                       idle_latency));
+      end
+    end
+
+    // Every partition in turn, led in on the next one
+    for (int partition = 0; partition < 4; partition++) begin
+      partition_flows = all_flows[first_flow[partition] : first_flow[partition + 1] - 1];
+      credit_partition(partition, first_subbank[partition], partition_flows, lead[(partition + 1) % 4],
+                       idle_latency);
+    end
+    cold_flows = all_flows;
+    foreach (lead[partition]) cold_flows.push_back(lead[partition]);
+    stim.read_flow_meters();
+
+    // Core reset alone, then configuration and the meters of sub-bank 3 restored as software would
+    wait_ops();
+    wait_drained(20000);
+    core_reset_pulse(12, 1'b0);
+    wait_ready();
+    wait_drained(20000);
+    stim.write_config(4'd4, 4'd3, 4'b0011);
+    cold_flows.delete();
+    for (int partition = 0; partition < 4; partition++) begin
+      cold_flows = {cold_flows, all_flows[first_flow[partition + 1] - BURST_LENGTH : first_flow[partition + 1] - 1]};
+    end
+    foreach (cold_flows[i]) begin
+      stim.write_meter(int'(cold_flows[i].meter), stim.random_range(0, 4000), stim.random_range(0, 8000));
+    end
+    foreach (lead[partition]) begin
+      stim.write_meter(int'(lead[partition].meter), 2000, 4000);
+      cold_flows.push_back(lead[partition]);
+    end
+
+    // Every partition again, with every credit back after the reset
+    for (int partition = 0; partition < 4; partition++) begin
+      burst = cold_flows[partition * BURST_LENGTH : partition * BURST_LENGTH + BURST_LENGTH - 1];
+      credit_burst(lead[(partition + 1) % 4], burst, 1'b1, idle_latency,
+                   $sformatf("after a core reset, partition %0d, sub-bank 3", partition));
+    end
+    stim.read_flow_meters();
+  endtask
+
   // Run selection. Each run has its own process, because Verilator would otherwise build one huge function.
   bit test_done = 1'b0;
   bit test_known = 1'b0;
@@ -2373,6 +2615,7 @@ module mtr_tb;
   initial if (selected("rob_full")) begin test_rob_full(); test_done = 1'b1; end
   initial if (selected("long_idle")) begin test_long_idle(); test_done = 1'b1; end
   initial if (selected("review_cases")) begin test_review_cases(); test_done = 1'b1; end
+  initial if (selected("window_credit")) begin test_window_credit(); test_done = 1'b1; end
 
   initial begin : run_finish
     wait (test_done);

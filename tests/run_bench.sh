@@ -28,8 +28,10 @@ declare -A plusargs=(
   [rob_full]="+test=rob_full +seed=9"
   [long_idle]="+test=long_idle +seed=10"
   [review_cases]="+test=review_cases +seed=11"
+  [window_credit]="+test=window_credit +seed=12"
 )
-order=(workload same_meter low_rate ops_traffic window_fill powerup core_reset axi_reset rob_full long_idle review_cases)
+order=(workload same_meter low_rate ops_traffic window_fill powerup core_reset axi_reset rob_full long_idle review_cases
+       window_credit)
 
 if [ $# -gt 0 ]; then
   runs=("$@")
