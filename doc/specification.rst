@@ -1706,56 +1706,62 @@ the partitions' scan pins.
 Clocking
 ========
 
-The clock pin is at the centre of the north edge (x = 186.3 um), on M7. A
-scripted H-tree is to run from it on M7 straight south over ``u_meter0`` to the
-spine, and on M6 along the spine to six taps. These are the clock pin of
+The clock pin is at the centre of the north edge (x = 199.8 um), on M7. A
+scripted H-tree (``flow/mtr_top/htree.tcl``) runs from it on M7 straight south
+to the spine, and on M6 along the spine to its taps. These are the clock pin of
 ``u_lookup`` at the top of its east edge (y 62.7 um, just below the spine), the
-four meter clock pins at the spine's edges beside the central gap, and the top's
-own tap in the spine below the clock pin. Each partition builds its own tree
-from its clock pin. The lookup's tree is deeper because of its macros, so the
-H-tree trims each branch until branch plus partition insertion is equal at
-every tap. No clock tree has been built yet, so every figure of this section is
-planned.
+four meter clock pins at the spine's edges beside the central gap, the top's own
+tap in the spine below the clock pin, and the west strip's tap on a branch of
+its own. Each partition builds its own tree from its clock pin. The H-tree
+sizes each tap buffer and adds delay stages ahead of it until branch plus
+insertion behind the tap is equal at every tap, first against the partitions'
+measured insertion and the planned local trees, then again against the local
+trees as built.
 
-The divider register hangs directly on the top's tap, ahead of the top's local
-tree, and drives ``axi_clk`` through a kit buffer (BUFx4) on whose output the
-generated clock is defined. The AXI registers then see their clock at about the
-time the core registers see ``clk``, which keeps the divided path short and the
-hold on paths between ``clk`` and ``axi_clk`` small.
+The divider register is clocked from the H-tree's root through a buffer of its
+own, and drives ``axi_clk`` through a kit buffer (BUFx4) on whose output the
+generated clock is defined. Behind that buffer the divided clock runs on a
+branch that is trimmed like a tap, to the AXI tap and the AXI registers' local
+tree. On the top's tap, as first planned, the divider's clock-to-output came on
+top of the top's balanced branch, and the AXI registers were clocked 129 ps
+after the core's (run record top-groute-congestion).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 40 20 20 20
 
-   * - Path (SS, planned)
-     - H-tree
-     - Divider and buffer
-     - Local tree
-     - Total and limit
+   * - Path (SS)
+     - Planned
+     - Built (estimate)
+     - Limit
    * - clock pin to a flop or SRAM clock pin of a partition
-     - 250
-     - (none)
-     - 300
-     - 550 (+45 margin) of 595 ps
+     - 550
+     - 469 mean
+     - 595 ps
    * - clock pin to a core flop of the top
-     - 250
-     - (none)
-     - 300
-     - 550 (+45 margin) of 595 ps
+     - 550
+     - 478 mean
+     - 595 ps
    * - clock pin through the divider to an AXI flop
-     - 250
-     - about 140
-     - about 160
-     - about 550 of 714 ps
+     - about 550
+     - 485 mean
+     - 714 ps
 
-The divider's clock-to-output (about 90 ps) and its buffer (about 50 ps) are
-estimates from the kit's SS Liberty. Even with a full 300 ps AXI tree the
-divided path stays at 690 ps, under 714 ps. The skew budget of 100 ps across
-both levels is made of 30 ps of tap mismatch, 50 ps of skew inside a partition
-and 20 ps for the top's local tree. The registers on a partition's port paths
-must lie within 47 ps (5% of the period) of the partition's mean clock arrival.
-The insertion-delay script, which is not built yet, is to measure every figure
-of this table.
+The built figures are the tap report's totals at SS after the local trees are
+built (``make top-cts``, ``reports/htree_taps.rpt``), each the branch to the tap
+plus the mean insertion behind it, with placement parasitics and the
+partitions' insertion from their views. They are estimates. The skew budget of
+100 ps across both levels is made of 30 ps of tap mismatch, 50 ps of skew
+inside a partition and 20 ps for the top's local tree. The registers on a
+partition's port paths must lie within 47 ps (5% of the period) of the
+partition's mean clock arrival. ``make clock-insertion`` measures insertion
+and skew across both levels on the signed-off netlists and parasitics.
+
+With both corners in one session, the timer gives ``axi_clk`` the SS latency up
+to the divider at FF as well (the AXI tap reads 230.7 ps at FF against 255.2 ps
+at SS). The flow therefore repairs hold between ``clk`` and ``axi_clk`` in a
+session of each corner after the clock tree, and leaves those paths out of the
+repairs that load both corners.
 
 In shift mode ``clk`` runs at 10 ns and the divider keeps running, so
 ``axi_clk`` runs at 20 ns.

@@ -27,11 +27,11 @@ top_stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
 
 # Run one stage's script; the log keeps the whole run, and a failure shows its
 # tail and removes a checkpoint that the script may have saved before it failed
-top_run = @echo "top: $(basename $(@F))" && mkdir -p $(@D)/logs $(@D)/reports && \
+top_run = @echo "top: $(or $(3),$(basename $(@F)))" && mkdir -p $(@D)/logs $(@D)/reports && \
   start=$$(date +%s) && \
-  { $(TOP_ENV) $(2) $(1) > $(@D)/logs/$(basename $(@F)).log 2>&1 || \
-    { tail -30 $(@D)/logs/$(basename $(@F)).log; rm -f $@; exit 1; }; } && \
-  echo "top: $(basename $(@F)) took $$(( $$(date +%s) - start )) s" | tee -a $(@D)/reports/runtime.txt
+  { $(TOP_ENV) $(2) $(1) > $(@D)/logs/$(or $(3),$(basename $(@F))).log 2>&1 || \
+    { tail -30 $(@D)/logs/$(or $(3),$(basename $(@F))).log; rm -f $@; exit 1; }; } && \
+  echo "top: $(or $(3),$(basename $(@F))) took $$(( $$(date +%s) - start )) s" | tee -a $(@D)/reports/runtime.txt
 
 # Synthesis with the partitions as black boxes
 $(TOP_BUILD)/1_synth.stamp: top-always
@@ -128,10 +128,14 @@ top-stitch: $(TOP_BUILD)/8_stitch.odb
 # Clock tree: the H-tree to the partitions and the top's local tree
 .PHONY: top-cts top-groute top-droute top-finish top-gds top-final
 $(TOP_BUILD)/9_cts.stamp: $(TOP_BUILD)/8_stitch.odb top-always
-	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/htree.tcl flow/common/chains.tcl flow/common/reorder.tcl $(TOP_COMMON) $(TOP_VIEWS))
+	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/htree.tcl $(TOP_FLOW)/cross.tcl flow/common/chains.tcl flow/common/reorder.tcl $(TOP_COMMON) $(TOP_VIEWS))
 
+# Hold between clk and axi_clk is repaired in a session of each corner after the tree
 $(TOP_BUILD)/9_cts.odb: $(TOP_BUILD)/9_cts.stamp
 	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/cts.tcl)
+	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/cross.tcl,FLOW_CORNER=ff TOP_CROSS_IN=9_cts_local TOP_CROSS_OUT=9_cts_ff,9_cts_ff)
+	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/cross.tcl,FLOW_CORNER=ss TOP_CROSS_IN=9_cts_ff TOP_CROSS_OUT=9_cts,9_cts_ss)
+	@cat $(@D)/reports/9_cts_ff.cross.rpt $(@D)/reports/9_cts.cross.rpt
 
 top-cts: $(TOP_BUILD)/9_cts.odb
 

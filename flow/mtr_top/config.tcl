@@ -55,7 +55,8 @@ set legalize_displacement {60 60}
 # placement, so the top's scan_out[9:0] have no arc from any clock in this flow.
 set ::flow_untimed_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}
 
-# Routing: clock nets above the leaves on M6 and M7, as the H-tree
+# Routing: the H-tree's long nets on M6 and M7; the local trees route with the
+# signals (see the global routing stage)
 set clock_layers M6-M7
 set route_adjustment 0.25
 set hold_margin_ps 10
@@ -76,4 +77,5 @@ set htree_tolerance_ps 3
 set htree_tap_mismatch_ps 30
 # Insertion of the top's and the strip's trees from their taps, until they are built
 set htree_local_insertion_ps {ss 220 ff 130}
+set htree_axi_insertion_ps {ss 160 ff 100}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -160,11 +160,11 @@ dict for {group pins} $groups {
     dict set arrivals $group $corner [lmap pin $pins {htree_arrival $pin $corner $clock}]
   }
 }
-foreach tap {top strip} {
+foreach tap {top strip axi} {
   foreach corner {ss ff} {
     set values [dict get $arrivals $tap $corner]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    dict set htree_insertion $tap $corner [expr {$mean - [htree_arrival [dict get $htree_tap_pins $tap] $corner]}]
+    dict set htree_insertion $tap $corner [expr {$mean - [htree_arrival [dict get $htree_tap_pins $tap] $corner [htree_clock $tap]]}]
   }
   puts [format "Clock tree: the %s tree inserts %.1f ps at SS and %.1f ps at FF" $tap \
     [dict get $htree_insertion $tap ss] [dict get $htree_insertion $tap ff]]
@@ -192,16 +192,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup, then hold with a margin at both corners. With both corners in
-# one session, axi_clk gets the SS latency up to the divider at FF too, which
-# makes hold from clk to axi_clk look 150 ps worse at FF than it is. Those paths
-# are left out of this repair and reported below, to be judged one corner at a
-# time.
+# one session, axi_clk gets the SS latency up to the divider at FF too (AXI tap
+# at 230.7 ps at FF against 255.2 at SS), so hold between clk and axi_clk is
+# left out here and repaired one corner at a time after this stage.
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 set_false_path -hold -from [get_clocks clk] -to [get_clocks axi_clk]
+set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks clk]
 # The top needs more hold buffers than the repair's default limit of a fifth of
 # the instances (RSZ-0060 at 4,991 buffers).
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 40
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks axi_clk]
+unset_path_exceptions -hold -from [get_clocks axi_clk] -to [get_clocks clk]
 puts "Clock tree: repaired after [expr {[clock seconds] - $start}] s"
 
 # Legalize the clock and repair buffers around the fixed H-tree
@@ -211,7 +212,7 @@ check_placement -verbose
 
 chain_global_connect
 flow_check_supplies
-flow_save 9_cts
+flow_save 9_cts_local
 
 # Report slack at both corners
 estimate_parasitics -placement
@@ -251,7 +252,7 @@ foreach corner {ss ff} {
     }
   }
   dict for {tap pin} $htree_tap_pins {
-    if {$tap in {top strip}} continue
+    if {$tap in {top strip axi}} continue
     set master mtr_[string trimright $tap 0123]
     set arrival [htree_arrival $pin $corner]
     set low [expr {$arrival + [dict get $insertion $master $corner min]}]

@@ -207,18 +207,44 @@ foreach tap {lookup meter0 meter1 meter2 meter3} {
   htree_place htree_tap_$tap $htree_buffer $x $y
 }
 
-# Place the top's tap below the root, and the divider register, its inverter and
-# its buffer beside it, so that the divider is clocked from the tap itself
+# Place the top's tap and its local root below the root
 htree_place htree_tap_top $htree_buffer $port_x $spine_middle
 htree_place htree_local_top $htree_buffer [expr {$port_x + 2.0}] $spine_middle
+
+# Clock the divider from the root through a buffer of its own, beside the root.
+# On the top's tap the divider's clock-to-output and the AXI tree came on top of
+# the top's balanced branch, and the AXI registers were clocked 129 ps after the
+# core's. The divided clock then runs on a branch that is trimmed like a tap.
+htree_place htree_div $htree_buffer [expr {$port_x - 3.0}] $spine_top_row
 set divider_inverter [[htree_driver [$block findNet u_clock_divider.divider]] getInst]
-set x [expr {$port_x - 6.0}]
-foreach inst [list [$block findInst u_clock_divider.divider_reg] $divider_inverter \
-    [$block findInst u_clock_divider.u_axi_clk_buffer]] {
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round(($spine_middle - 0.27) * $dbu)}]
+set divider_buffer [$block findInst u_clock_divider.u_axi_clk_buffer]
+set x [expr {$port_x - 9.0}]
+foreach inst [list [$block findInst u_clock_divider.divider_reg] $divider_inverter $divider_buffer] {
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round(($spine_top_row - 0.27) * $dbu)}]
   $inst setPlacementStatus PLACED
   set x [expr {$x + 1.5}]
 }
+
+# Place the AXI tap and its local root at the centre of the AXI registers
+set axi_net [[$divider_buffer findITerm Y] getNet]
+set axi_loads {}
+set axi_x 0.0
+set axi_y 0.0
+foreach iterm [$axi_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  lappend axi_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  lassign [htree_xy $iterm] x y
+  set axi_x [expr {$axi_x + $x}]
+  set axi_y [expr {$axi_y + $y}]
+}
+if {![llength $axi_loads]} {
+  flow_fail "the divided clock has no load"
+}
+set axi_x [expr {$axi_x / [llength $axi_loads]}]
+set axi_y [expr {$axi_y / [llength $axi_loads]}]
+puts [format "H-tree: %d loads on the AXI tap, centred at (%.1f, %.1f)" [llength $axi_loads] $axi_x $axi_y]
+htree_place htree_tap_axi $htree_buffer $axi_x $axi_y
+htree_place htree_local_axi $htree_buffer [expr {$axi_x + 2.0}] $axi_y
 
 # Place the strip's tap and its local root in the strip at the spine's height
 set strip_x [expr {$strip_width / 2}]
@@ -228,7 +254,7 @@ htree_place htree_local_strip $htree_buffer $strip_x [expr {$spine_middle + 0.27
 # Connect the trunk and the branches
 $clock_net setSigType CLOCK
 [[$block findInst htree_root] findITerm A] connect $clock_net
-htree_net clk_root htree_root/Y {htree_east/A htree_west/A htree_tap_top/A}
+htree_net clk_root htree_root/Y {htree_east/A htree_west/A htree_tap_top/A htree_div/A}
 htree_net clk_east htree_east/Y {htree_tap_meter0/A htree_tap_meter1/A htree_tap_meter2/A htree_tap_meter3/A}
 htree_net clk_west htree_west/Y {htree_tap_lookup/A htree_tap_strip/A}
 
@@ -236,14 +262,27 @@ htree_net clk_west htree_west/Y {htree_tap_lookup/A htree_tap_strip/A}
 foreach tap {lookup meter0 meter1 meter2 meter3} {
   htree_net clk_tap_$tap htree_tap_$tap/Y [dict get $sinks $tap]
 }
-htree_net clk_tap_top htree_tap_top/Y [list htree_local_top/A $divider_pin]
+htree_net clk_tap_top htree_tap_top/Y {htree_local_top/A}
+htree_net clk_divider htree_div/Y [list $divider_pin]
 htree_net clk_tap_strip htree_tap_strip/Y {htree_local_strip/A}
 htree_net clk_top htree_local_top/Y [dict get $sinks top]
 htree_net clk_strip htree_local_strip/Y [dict get $sinks strip]
 
+# Move the AXI registers from the divider's buffer to the AXI local root; the
+# divided clock keeps its net name
+[$divider_buffer findITerm Y] disconnect
+[[$block findInst htree_local_axi] findITerm Y] connect $axi_net
+htree_net clk_axi_branch [$divider_buffer getName]/Y {htree_tap_axi/A}
+htree_net clk_tap_axi htree_tap_axi/Y {htree_local_axi/A}
+
 # Measure the taps where the partitions and the local trees begin
 set htree_tap_pins [dict create lookup u_lookup/clk meter0 u_meter0/clk meter1 u_meter1/clk \
-  meter2 u_meter2/clk meter3 u_meter3/clk top htree_local_top/A strip htree_local_strip/A]
+  meter2 u_meter2/clk meter3 u_meter3/clk top htree_local_top/A strip htree_local_strip/A axi htree_local_axi/A]
+
+# Clock that a tap is measured in
+proc htree_clock {tap} {
+  return [expr {$tap eq "axi" ? "axi_clk" : "clk"}]
+}
 
 # Arrival of a clock at a pin in ps at one corner, midway between early and late
 proc htree_arrival {pin corner {clock clk}} {
@@ -271,7 +310,7 @@ proc htree_totals {insertions corner} {
   global htree_tap_pins
   set totals [dict create]
   dict for {tap pin} $htree_tap_pins {
-    dict set totals $tap [expr {[htree_arrival $pin $corner] + [dict get $insertions $tap $corner]}]
+    dict set totals $tap [expr {[htree_arrival $pin $corner [htree_clock $tap]] + [dict get $insertions $tap $corner]}]
   }
   return $totals
 }
@@ -311,7 +350,7 @@ proc htree_size {inst tap total target fastest} {
   set delays {}
   foreach cell $htree_trim_cells {
     replace_cell $inst $cell
-    dict set delays $cell [expr {[htree_arrival $pin ss] - [htree_arrival $inst/A ss]}]
+    dict set delays $cell [expr {[htree_arrival $pin ss [htree_clock $tap]] - [htree_arrival $inst/A ss [htree_clock $tap]]}]
   }
   set best ""
   dict for {cell delay} $delays {
@@ -382,7 +421,7 @@ proc htree_trim {insertions} {
       set delays {}
       dict for {tap change} $added {
         lassign $change count before
-        lappend delays [expr {([htree_arrival [dict get $htree_tap_pins $tap] ss] + [dict get $insertions $tap ss] - $before) / $count}]
+        lappend delays [expr {([htree_arrival [dict get $htree_tap_pins $tap] ss [htree_clock $tap]] + [dict get $insertions $tap ss] - $before) / $count}]
       }
       set stage_ps [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
       puts [format "H-tree: [dict size $added] taps delayed, %.1f ps a stage" $stage_ps]
@@ -429,10 +468,13 @@ proc htree_report {insertions} {
         incr stages
       }
       set load [[$driver getInst] findITerm A]
+      if {$load eq "NULL"} {
+        set load [[$driver getInst] findITerm CLK]
+      }
     }
     set fields [list $tap $pin $x $y $wire]
     foreach corner {ss ff} {
-      set arrival [htree_arrival $pin $corner]
+      set arrival [htree_arrival $pin $corner [htree_clock $tap]]
       set added [dict get $insertions $tap $corner]
       lappend fields $arrival $added [expr {$arrival + $added}]
       dict lappend totals $corner [expr {$arrival + $added}]
@@ -474,12 +516,14 @@ set htree_insertion [dict create]
 dict for {tap pin} $htree_tap_pins {
   if {$tap in {top strip}} {
     dict set htree_insertion $tap $htree_local_insertion_ps
+  } elseif {$tap eq "axi"} {
+    dict set htree_insertion $tap $htree_axi_insertion_ps
   } else {
     dict set htree_insertion $tap [dict create \
       ss [dict get $insertion mtr_[string trimright $tap 0123] ss mean] \
       ff [dict get $insertion mtr_[string trimright $tap 0123] ff mean]]
   }
 }
-set_propagated_clock [get_clocks clk]
+set_propagated_clock [all_clocks]
 htree_trim $htree_insertion
 htree_report $htree_insertion

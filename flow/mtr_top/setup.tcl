@@ -22,6 +22,25 @@ proc top_read_libraries {} {
   }
 }
 
+# Read one corner only. With both corners in one session, axi_clk gets the SS
+# latency up to the divider at FF as well, so hold between clk and axi_clk is
+# repaired in a session of each corner.
+proc top_read_corner {corner} {
+  global design_macros partition_modules
+  suppress_message STA 1111
+  suppress_message STA 1212
+  define_corners $corner
+  foreach lib [kit_cell_libs [string toupper $corner]] {
+    read_liberty -corner $corner $lib
+  }
+  foreach master $design_macros {
+    read_liberty -corner $corner [kit_macro_lib $master]
+  }
+  foreach master $partition_modules {
+    read_liberty -corner $corner [top_view $master _$corner.lib]
+  }
+}
+
 proc top_read_lefs {} {
   global partition_modules
   flow_read_lefs
