@@ -55,9 +55,9 @@ set legalize_displacement {60 60}
 # placement, so the top's scan_out[9:0] have no arc from any clock in this flow.
 set ::flow_untimed_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}
 
-# Routing: the H-tree's long nets on M6 and M7; the local trees route with the
-# signals (see the global routing stage)
+# Routing: clock nets above the leaves on M6 and M7, as the H-tree
 set clock_layers M6-M7
+set route_iterations 20
 set route_adjustment 0.25
 set hold_margin_ps 10
 

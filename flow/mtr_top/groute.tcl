@@ -8,44 +8,21 @@ set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
-# Route the H-tree's long nets on M6 and M7 and everything else on M2 to M7. The
-# router keeps every clock net that drives no register to the clock layers, and
-# with the local trees' 900 nets there as well the first run did not converge.
-# The local trees are therefore marked as signals while they are routed.
-set htree_long {}
-set list [open $build/htree_nets.txt]
-foreach line [split [read $list] \n] {
-  if {[string match #* $line] || [llength $line] < 3} continue
-  if {[lindex $line 2] ne "any"} {
-    lappend htree_long [lindex $line 0]
+# Route signals on M2 to M7 and clock nets above the leaves on M6 and M7, the
+# H-tree's layers. The router takes its clock nets from the timer, so the local
+# trees' upper nets keep to M6 and M7 as well. The spine stays congested after 50
+# extra iterations, and the router then drops the trees' non-default rules net
+# by net and starts again, for hundreds of iterations; the rules are dropped
+# here, and the remaining overflow is left to detailed routing.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
   }
-}
-close $list
-if {![llength $htree_long]} {
-  flow_fail "no long H-tree net in $build/htree_nets.txt"
-}
-proc groute_mark_local {type} {
-  global htree_long
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    set current [$net getSigType]
-    if {$current ni {CLOCK SIGNAL} || [$net getName] in $htree_long} continue
-    if {$type eq "SIGNAL" && $current eq "CLOCK"} {
-      $net setSigType SIGNAL
-      set ::groute_local_clocks([$net getName]) 1
-      incr count
-    } elseif {$type eq "CLOCK" && [info exists ::groute_local_clocks([$net getName])]} {
-      $net setSigType CLOCK
-      incr count
-    }
-  }
-  puts "Global routing: $count local clock nets marked [string tolower $type]"
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-groute_mark_local SIGNAL
-global_route -congestion_report_file $reports/congestion.rpt -verbose
-groute_mark_local CLOCK
+global_route -congestion_report_file $reports/congestion.rpt -verbose -allow_congestion \
+  -congestion_iterations $route_iterations
 estimate_parasitics -global_routing
 flow_report 10_groute_first
 
@@ -71,12 +48,10 @@ unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks axi_clk]
 unset_path_exceptions -hold -from [get_clocks axi_clk] -to [get_clocks clk]
 set_dont_use $hold_cells
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
-groute_mark_local SIGNAL
 global_route -start_incremental
 detailed_placement -max_displacement $legalize_displacement
 top_check_sides
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
-groute_mark_local CLOCK
 check_placement -verbose
 
 # Connect supplies while the do-not-touch cells are released, then hold them again
