@@ -90,7 +90,7 @@ $$(eval $$(call flow_stage,$(1),report,build/$(1)/stamps/dplace flow/common/repo
   flow/common/picture.py $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_FUNC),\
   $(call flow_openroad,$(1),report,$$($(1)_FUNC))))
 
-# Back end: clock tree, routing, fill, GDS and one view session per corner
+# Back end: clock tree, routing, post-route repair, fill, GDS and one view session per corner
 $$(eval $$(call flow_stage,$(1),cts,build/$(1)/stamps/stitch flow/common/cts.tcl \
   $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_FUNC),\
   $(call flow_openroad,$(1),cts,$$($(1)_FUNC))))
@@ -100,7 +100,10 @@ $$(eval $$(call flow_stage,$(1),groute,build/$(1)/stamps/cts flow/common/groute.
 $$(eval $$(call flow_stage,$(1),droute,build/$(1)/stamps/groute flow/common/droute.tcl \
   $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_FUNC),\
   $(call flow_openroad,$(1),droute,$$($(1)_FUNC))))
-$$(eval $$(call flow_stage,$(1),finish,build/$(1)/stamps/droute flow/common/finish.tcl \
+$$(eval $$(call flow_stage,$(1),eco,build/$(1)/stamps/droute flow/common/eco.tcl \
+  $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_FUNC),\
+  $(call flow_openroad,$(1),eco,$$($(1)_FUNC))))
+$$(eval $$(call flow_stage,$(1),finish,build/$(1)/stamps/eco flow/common/finish.tcl \
   $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_FUNC),\
   $(call flow_openroad,$(1),finish,$$($(1)_FUNC))))
 $$(eval $$(call flow_stage,$(1),gds,build/$(1)/stamps/finish flow/common/gds.py,\
@@ -112,7 +115,7 @@ $$(eval $$(call flow_stage,$(1),views,build/$(1)/stamps/finish flow/common/abstr
   cat $$(foreach corner,ss tt ff,build/$(1)/views/clock_insertion_$$(corner).txt) > build/$(1)/views/clock_insertion.txt))
 
 .PHONY: $(2)-synth $(2)-floorplan $(2)-pdn $(2)-scan $(2)-gpl $(2)-resize $(2)-dplace $(2)-place $(2)-check $(2)-views
-.PHONY: $(2)-cts $(2)-groute $(2)-droute $(2)-finish $(2)-gds $(2)-final
+.PHONY: $(2)-cts $(2)-groute $(2)-droute $(2)-eco $(2)-finish $(2)-gds $(2)-final
 $(2)-synth: build/$(1)/stamps/synth
 $(2)-floorplan: build/$(1)/stamps/floorplan
 $(2)-pdn: build/$(1)/stamps/pdn
@@ -128,6 +131,7 @@ $(2)-views: build/$(1)/stamps/views
 $(2)-cts: build/$(1)/stamps/cts
 $(2)-groute: build/$(1)/stamps/groute
 $(2)-droute: build/$(1)/stamps/droute
+$(2)-eco: build/$(1)/stamps/eco
 $(2)-finish: build/$(1)/stamps/finish
 $(2)-gds: build/$(1)/stamps/gds
 $(2)-final: build/$(1)/stamps/gds build/$(1)/stamps/views
