@@ -67,3 +67,37 @@ Project targets on the final databases (``make targets``):
 The lookup's hold share is close to its limit. Most of both partitions' hold
 cells sit on scan-in links between clock leaves (runs/meter-outline.rst), and
 the top's reorder by clock leaf is not yet applied in the partitions.
+
+Second run
+----------
+
+Both partitions were rebuilt from a clean build folder with the same flow
+(commit 45cee72's partition scripts, ``make meter-final``, ``make
+lookup-final``) and signed off again with ``--record``, after the bench gained
+``test=window_credit`` and the walker fix at the top. Every figure above
+repeated, to the picosecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``mtr_meter``
+     - ``mtr_lookup``
+   * - verdict
+     - SIGNOFF OPEN: slack
+     - SIGNOFF OPEN: clocks, electrical
+   * - setup / hold slack
+     - -18.4 / +8.7 ps
+     - +13.7 / +3.2 ps
+   * - mutants
+     - pass (30 of 30 of the draw)
+     - pass
+   * - power (typical)
+     - 24.1 mW
+     - 56.4 mW
+
+The remaining items are the pending rows ``mtr_meter:slack``,
+``mtr_lookup:clocks`` and ``mtr_lookup:electrical``. The scan shift
+simulation passed on both routed netlists (``scripts/scan_shift.py mtr_meter
+mtr_lookup``: four chains of 1,512, 1,511, 896 and 896 flops). The meter's
+detailed route took 61 minutes at eight threads.

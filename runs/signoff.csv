@@ -24,7 +24,7 @@ mtr_meter,excepted_endpoints,0
 mtr_meter,exceptions,1
 mtr_meter,hold_slack_ns,0.008726
 mtr_meter,period_ns,0.941
-mtr_meter,power_mw,24.0868
+mtr_meter,power_mw,24.0872
 mtr_meter,setup_slack_ns,-0.018388
 mtr_meter,synth_cells,20151
 mtr_meter,timed_endpoints,16029
