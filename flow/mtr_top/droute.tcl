@@ -6,12 +6,12 @@ top_open 10_groute
 set reports $build/reports
 file mkdir $reports
 
-# Stop after eight iterations. Global routing leaves overflow over the partitions
+# Stop after two iterations. Global routing leaves overflow over the partitions
 # and in the west channel, so the router would otherwise work through all 64
 # iterations on markers that only a new floorplan removes; sign-off counts them.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/maze.log \
-  -drc_report_iter_step 2 -droute_end_iter 8 -verbose 1
+  -drc_report_iter_step 2 -droute_end_iter 2 -verbose 1
 
 # Count the markers that the router left; sign-off judges them, so the stage goes on
 set markers 0

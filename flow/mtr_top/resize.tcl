@@ -14,7 +14,6 @@ buffer_ports -inputs -outputs
 repair_design
 unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 
