@@ -166,6 +166,11 @@ $(TOP_BUILD)/12_final.odb: $(TOP_BUILD)/12_final.stamp
 
 top-finish: $(TOP_BUILD)/12_final.odb
 
+# Routed H-tree's wire on each layer
+.PHONY: top-htree-layers
+top-htree-layers: $(TOP_BUILD)/12_final.odb
+	python3 scripts/htree_layers.py $(TOP_BUILD)/htree_nets.txt $(TOP_BUILD)/12_final.def $(TOP_BUILD)/reports/htree_layers.rpt
+
 # GDS with the partitions' own layouts
 TOP_GDS_INPUTS = $(TOP_BUILD)/12_final.odb build/mtr_meter/12_final.gds build/mtr_lookup/12_final.gds flow/common/gds.py
 

@@ -85,3 +85,17 @@ reset-sim-fail:
 	$(call reset_fails,skip_core_reset,desc_ready is x)
 	$(call reset_fails,skip_axi_reset,s_axi_awready is x)
 	@echo "reset-sim-fail: 2 passed, 0 failed"
+
+# Show that the H-tree layer check fails on a trunk routed off M6 and M7
+.PHONY: htree-layers-fail
+htree-layers-fail:
+	@mkdir -p $(TARGETS_OUT)/fail
+	@echo "[htree-layers-fail] off_layer: checking a trunk routed on M4"
+	@if python3 scripts/htree_layers.py tests/cases/htree/htree_nets.txt tests/cases/htree/off_layer.def \
+	  $(TARGETS_OUT)/fail/htree_layers.rpt > $(TARGETS_OUT)/fail/htree_layers.log 2>&1; then \
+	  echo "[htree-layers-fail] off_layer: FAIL, the check accepted it"; exit 1; \
+	elif ! grep -q "^htree-layers: FAIL 1 of 2 nets" $(TARGETS_OUT)/fail/htree_layers.log; then \
+	  echo "[htree-layers-fail] off_layer: FAIL, stopped for another reason"; tail -n 5 $(TARGETS_OUT)/fail/htree_layers.log; exit 1; \
+	else \
+	  echo "[htree-layers-fail] off_layer: PASS, $$(grep -m1 '^clk_trunk' $(TARGETS_OUT)/fail/htree_layers.log)"; \
+	fi
