@@ -89,7 +89,7 @@ proc cts_add_stage {loads} {
   set stage [odb::dbInst_create $block [[ord::get_db] findMaster $htree_stage_cell] clk_delay_$cts_stages]
   $stage setLocation {*}[[[lindex $iterms 0] getInst] getLocation]
   $stage setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clk_delay_${cts_stages}_net]
+  set net [odb::dbNet_create $block clk_delay_$cts_stages]
   $net setSigType CLOCK
   [$stage findITerm A] connect $parent
   [$stage findITerm Y] connect $net

@@ -31,6 +31,18 @@ foreach inst $untouchable {
 }
 flow_check_supplies
 
+# Rename every net that shares its name with a cell. The clock tree's delay
+# stages and their nets were both named clk_delay_N, and Yosys cannot read such
+# a netlist back.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "Finish: $renamed nets renamed apart from cells"
+
 # Write the database and DEF before extraction
 flow_save 12_final
 write_def $build/12_final.def
