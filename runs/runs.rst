@@ -5,7 +5,8 @@ One row per run that decided something. Slack is in ps at SS (setup) and at
 SS and FF (hold), with ideal clocks and the SRAMs' typical-only Liberty
 derated by 10%, so it is an estimate. Overflow is the global router's on the
 partition's own layers, or the placer's estimate where no global route was run.
-No level has been routed, so there is no DRC count yet. Area is standard-cell
+Rows from the sign-off runs use extracted parasitics, and their DRC count is
+the detailed router's markers. Area is standard-cell
 area with utilization over the rows left after macros and halos.
 
 .. list-table::
@@ -101,6 +102,33 @@ area with utilization over the rows left after macros and halos.
      - placer only
      - not routed
      - 57.2% of the top's rows
+   * - partition-signoff (second run)
+     - mtr_meter
+     - GDS, sign-off
+     - -18.4
+     - see record
+     - +8.7 (worst)
+     - 0
+     - 0
+     - 3,164 um2, 59.9%
+   * - partition-signoff (second run)
+     - mtr_lookup
+     - GDS, sign-off
+     - +13.7
+     - 0
+     - +3.2 (worst)
+     - 0
+     - 0
+     - 1,433 um2, 26.0%
+   * - top-route
+     - mtr_top
+     - detailed route (three iterations), GDS, sign-off
+     - -685.7
+     - see record
+     - -90.6 / -79.5
+     - 18,207
+     - 13,335
+     - 4,083.6 um2
 
 Hold is before any hold repair. The partitions' hold misses come from their
 -40 ps minimum input delay with ideal clocks. Hold repair belongs to the clock
@@ -120,6 +148,10 @@ Records
 - top-synth-names, top-fences, top-channels, top-density: top synthesis and floorplan.
 - top-partition-views, top-scan-enable: the top's untimed scan outputs and its
   scan enable, with the decisions that followed.
+- partition-signoff: both partitions' sign-off runs.
+- top-clock-divider: the divider's own branch and hold across the clock domains.
+- top-groute-congestion, top-route: the top's global route, detailed route, GDS,
+  sign-off, flat timing and clock insertion.
 - meter-outline: the meter widened to 139.5 um after global routing failed to converge.
 - partition-sram-clocks: SRAM clock buffers, hold repair and the lookup's profile stack.
 - partition-signoff: the first full sign-off of both routed partitions.

@@ -65,3 +65,56 @@ runs without repair. The overflow and the timing are left to a new floorplan
 of the west end, which this pass does not attempt: the logic at the west end
 of the spine has to spread east along the spine, or the grid's via stacks have
 to leave M6 tracks over the partitions.
+
+Detailed route, GDS and sign-off
+--------------------------------
+
+The stage stops after three iterations of detailed routing (53,414, 16,372 and
+13,335 markers). The fill stage renames the 410 nets that shared a name with a
+cell (the clock tree's ``clk_delay_N`` stages), since signoff's Yosys runs
+stopped on them in the first sign-off attempt. The H-tree's long nets are on
+M6 and M7 (``make top-htree-layers``: 57 nets pass, at most 2.5 um of pin
+access off the layers).
+
+``signoff run signoff/mtr_top.toml --record`` (commit 3cd513a's flow, both
+modes) ended in SIGNOFF FAIL::
+
+    failed: structure, routing, ir, drc, lvs, slack, clocks, electrical; open: levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - setup, worst (func, SS)
+     - -685.7 ps, 440 of 13,364 endpoints
+   * - hold (SS / FF)
+     - -90.6 / -79.5 ps, 224 and 486 endpoints
+   * - electrical (SS)
+     - 1,523 slew and 11 capacitance misses
+   * - static IR drop
+     - VDD 6.1%, VSS 13.2% (at most 2%)
+   * - DRC, LVS
+     - 13,335 router markers; the three flipped meter copies are not at
+       their places in the GDS, so LVS was not traced
+   * - bench, coverage, mutants, gatesim, equivalence, crossings, power
+     - pass
+   * - structure
+     - 5 constant outputs and 20 unread inputs that the interface defines;
+       passes once listed under ``[[allow]]``
+   * - power (typical)
+     - 158.9 mW
+
+Flat timing on the three levels' sign-off outputs (``make flat-timing``) fails
+with 25 boundary misses at SS and 32 at FF: the lookup's inputs miss setup by
+720.7 ps and its outputs hold by 107.9 ps (SS) and 70.0 ps (FF), and the
+meters' by up to 55.4 ps setup and 20.7 ps hold. ``make clock-insertion``
+measures 777.1 ps of insertion on ``clk`` at SS (at most 595) and 119.1 ps of
+skew on ``axi_clk``; its ``clk`` skew of 683.1 ps counts the divider register,
+which hangs on the root at 106.7 ps. The partitions' own flops arrive at 545 to
+666 ps at SS, 70 to 170 ps later than the clock tree stage estimated, because
+the routed clock nets detour with the congestion.
+
+Not done in this pass: a repair after global or detailed routing at the top,
+and the flip offset of the partition copies in the GDS merge (a first attempt
+moved every flipped filler as well and was withdrawn).

@@ -35,6 +35,19 @@ model = ["tb/sram/fakeram_256x128.v"]
 name = "fakeram7_64x28"
 model = ["tb/sram/fakeram7_64x28.v"]
 
+# Ports that the interface leaves unused (Egersund-MTR interface, sections
+# Descriptor interface, Verdict interface and AXI4-Lite slave)
+[[allow]]
+what = "unread_input"
+names = ["desc_data[144]", "desc_data[145]", "desc_data[146]", "desc_data[147]", "desc_data[148]", "desc_data[149]", "desc_data[150]", "desc_data[151]", "desc_data[152]", "desc_data[153]", "desc_data[154]", "desc_data[155]", "desc_data[156]", "desc_data[157]", "desc_data[158]", "desc_data[159]",
+  "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "descriptor bits [159:144] are spare and ignored; AXI address bits [1:0] are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["verdict_data[37]", "verdict_data[38]", "verdict_data[39]", "s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "verdict bits [39:37] are always 0; the slave answers only OKAY (0b00) or SLVERR (0b10)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

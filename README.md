@@ -18,43 +18,61 @@ east end, the reorder buffer.
 
 ## Status
 
-Both partitions are routed to GDS and have had one full sign-off run each, in
-both modes (runs/partition-signoff.rst). Neither is signed off: the misses are
-listed in signoff/pending. The top has its scripted H-tree and clock tree, but
-its global route did not converge and was stopped (runs/top-groute-congestion.rst),
-so the top has no GDS and no sign-off run, and flat timing across the levels has
-not been run. The RTL is not frozen.
+Every level has been taken to GDS and through a full `signoff` run in both
+modes, and none is signed off. `mtr_meter` is open on setup slack alone
+(-18.4 ps at SS), `mtr_lookup` on port skew and slew (runs/partition-signoff.rst).
+The top fails: its global route leaves 18,207 overflow round the west channel
+and over the partitions, and with no repair after it the routed top misses
+setup by 685.7 ps, hold, slew, IR drop, routing and DRC, and its GDS places the
+flipped meter copies wrongly, so LVS was not traced (runs/top-route.rst). Flat
+timing and the clock insertion script run on the sign-off outputs and fail.
+Every miss is a row of signoff/pending with its figure and cause.
+
+The RTL is frozen as of this release of the flow. The last change held the
+walker's visits until the partitions leave reset, after `test=window_credit`
+reported "miss 17 of the burst took 30 cycles, not 25, with 18 window credits"
+(Egersund-MTR design review, row P22). From here an RTL change needs a reason
+from a report, a review or a failing test. The outline at freeze:
+
+| level | outline (um) | standard-cell utilization |
+|---|---|---|
+| `mtr_meter` | 139.5 x 67.5 | 53.8% placed, 59.9% routed |
+| `mtr_lookup` | 97.5 x 149.04 | 22.0% placed, 26.0% routed (bounded by its 11 macros) |
+| `mtr_top` | 399.6 x 149.04 | 62.9% of the top's rows after the clock tree |
 
 ## Targets and measured results
 
 Partition figures come from `signoff run signoff/mtr_meter.toml --record` and
-`signoff run signoff/mtr_lookup.toml --record` on commit c806bd7's flow
-(`make meter-final`, `make lookup-final`), and from `make targets` on their
-final databases. The SRAMs have a typical view only, so every slack that touches
-them is an estimate. Top figures are from its clock tree stage with placement
-parasitics, also estimates.
+`signoff run signoff/mtr_lookup.toml --record` on the partitions rebuilt from a
+clean folder (`make meter-final`, `make lookup-final`, commit 45cee72's
+partition flow), and from `make targets` on their final databases. Top figures
+come from `signoff run signoff/mtr_top.toml --record` on commit 3cd513a's flow
+(`make top-final`), and cross-level figures from `make flat-timing` and `make
+clock-insertion` on the three sign-off runs' outputs. The SRAMs have a typical
+view only, so every slack that touches them is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | Throughput, random meters, a fifth on eight hot meters | at least 0.9 per cycle | 0.999 | bench `test=workload` |
 | Latency, acceptance to `verdict_valid`, idle block | at most 30 cycles | 25 | bench `test=workload` |
-| Setup, routed, worst mode and corner | 0 ps | meter -18.4 ps, lookup +13.7 ps; top not routed | sign-off runs |
-| Hold, routed | 0 ps | meter +8.7 ps, lookup +3.2 ps | sign-off runs |
-| Port skew in a partition | at most 47 ps | meter passes, lookup 62 ps | sign-off runs |
-| DRC, LVS, routing | clean | clean at both partitions | sign-off runs |
-| Static IR drop | 1% per partition, 2% top | both partitions pass; top not run | sign-off runs |
+| Setup, routed, worst mode and corner | 0 ps | meter -18.4, lookup +13.7, top -685.7 ps | sign-off runs |
+| Hold, routed | 0 ps | meter +8.7, lookup +3.2, top -90.6 ps (SS), -79.5 ps (FF) | sign-off runs |
+| Port skew in a partition | at most 47 ps | meter passes, lookup 62 ps, top 70.5 ps | sign-off runs |
+| DRC, LVS, routing | clean | clean at both partitions; top 13,335 router markers, LVS not traced | sign-off runs |
+| Static IR drop | 1% per partition, 2% top | both partitions pass; top VDD 6.1%, VSS 13.2% | sign-off runs |
 | Cells, `mtr_meter` (`WINDOW_DEPTH` 18) | estimate 20,000, ceiling 40,000 | 20,151 at synthesis | sign-off run |
 | Cells, `mtr_lookup` | estimate 19,000, ceiling 38,000 | 6,607 at synthesis | sign-off run |
-| Cells, `mtr_top` | estimate 13,000, ceiling 26,000 | 18,547 at synthesis | `make top-synth` |
-| Partition utilization | start at 54% | meter 53.8% placed (139.5 x 67.5 um), 59.9% routed; lookup 26.0% routed | runs/meter-outline.rst, `make targets` |
-| Plain channels between partitions | at most 12 um | 11.9 um west (before snapping), 5.1 um central | `make top-final` floorplan |
-| SLVT share of cells | at most 35% | meter 16.2%, lookup 11.2% | `make targets` |
-| Hold cells, share of cell area | under 10% | meter 6.06%, lookup 9.53% | `make targets` |
-| Mutants caught | 85% at the partition | meter 24 of 30; lookup passes | sign-off runs |
-| Coverage, lines and branches | at least 90% | passes (in CI) | `signoff run --only coverage` |
-| Insertion delay | at most 595 ps, 714 ps through the divider | top estimate 470 ps mean (500 max), AXI 599 ps mean (614 max) | top clock tree report |
-| Skew across both levels | at most 100 ps | 121 ps at SS (estimate) | top clock tree report |
-| Flat hold, 5% OCV | closed | not run (the top is not routed) | `make flat-timing` |
+| Cells, `mtr_top` | estimate 13,000, ceiling 26,000 | 18,542 at synthesis | sign-off run |
+| Partition utilization | start at 54% | meter 53.8% placed, 59.9% routed; lookup 26.0% routed | `make targets`, runs/meter-outline.rst |
+| Plain channels between partitions | at most 12 um | 11.904 um west, 5.130 um central | `make targets LEVEL=mtr_top` |
+| SLVT share of cells | at most 35% | meter 16.2%, lookup 11.2%, top 13.0% | `make targets` |
+| Hold cells, share of cell area | under 10% | meter 6.06%, lookup 9.53%, top 3.42% | `make targets` |
+| Mutants caught | 85% at the partition | meter 30 of 30 of the draw; lookup and top pass | sign-off runs |
+| Coverage, lines and branches | at least 90% | passes at every level (in CI) | sign-off runs |
+| Insertion delay | at most 595 ps, 714 ps through the divider | 777.1 ps on `clk`, 633.3 ps on `axi_clk` at SS | `make clock-insertion` |
+| Skew across both levels | at most 100 ps | `clk` 683.1 ps with the divider register, `axi_clk` 119.1 ps at SS | `make clock-insertion` |
+| Flat timing, 5% OCV | closed | 25 boundary misses at SS, 32 at FF (lookup inputs -720.7 ps setup, outputs -107.9 ps hold) | `make flat-timing` |
+| Scan shift through every chain | every chain returns its pattern | both partitions' routed netlists pass (4 chains); top not run on its routed netlist | `make scan-shift` |
 | Four-state reset simulation | no control output unknown | passes | `make reset-sim` (in CI) |
 
 ## Layout
@@ -66,6 +84,7 @@ parasitics, also estimates.
 | `mtr_top` placed | runs/mtr_top-placed.png |
 | `mtr_meter` routed | runs/mtr_meter-routed.png |
 | `mtr_lookup` routed | runs/mtr_lookup-routed.png |
+| `mtr_top` routed, as streamed | runs/mtr_top-routed.png (the three flipped meter copies stand off their places, signoff/pending `mtr_top:drc`) |
 
 ## Repository
 
@@ -100,6 +119,9 @@ it.
 | `make flow-check` | shows the flow stopping on each kind of bad input |
 | `make meter-final`, `make lookup-final` | a partition through clock tree, routing, fill, GDS and its timing views |
 | `make top-final`, `make handoff` | the top to GDS, and the hand-off views of every level |
+| `make meter-eco`, `make lookup-eco` | post-route repair of a routed partition, not yet feeding the fill stage |
+| `make top-bumps` | the IR-drop sources of the top's sign-off configuration, from its grid |
+| `make top-htree-layers` | the routed H-tree's wire on each layer, failing on a trunk off M6 and M7 |
 | `make targets LEVEL=...` | hold-cell share, SLVT share, utilization and channel widths of a database |
 | `make flat-timing`, `make clock-insertion` | setup, hold and clock insertion across the levels, on the sign-off runs' netlists and parasitics |
 | `make reset-sim` | the four-state reset simulation in Icarus |
