@@ -72,7 +72,7 @@ view only, so every slack that touches them is an estimate.
 | Insertion delay | at most 595 ps, 714 ps through the divider | 777.1 ps on `clk`, 633.3 ps on `axi_clk` at SS | `make clock-insertion` |
 | Skew across both levels | at most 100 ps | `clk` 683.1 ps with the divider register, `axi_clk` 119.1 ps at SS | `make clock-insertion` |
 | Flat timing, 5% OCV | closed | 25 boundary misses at SS, 32 at FF (lookup inputs -720.7 ps setup, outputs -107.9 ps hold) | `make flat-timing` |
-| Scan shift through every chain | every chain returns its pattern | both partitions' routed netlists pass (4 chains); top not run on its routed netlist | `make scan-shift` |
+| Scan shift through every chain | every chain returns its pattern | all 12 chains of the routed top with both partitions pass, and both partitions alone (4 chains) | `scripts/scan_shift.py` |
 | Four-state reset simulation | no control output unknown | passes | `make reset-sim` (in CI) |
 
 ## Layout
