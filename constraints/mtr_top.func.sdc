@@ -65,3 +65,9 @@ set_input_delay {*}$core -max [expr {0.5 * $core_period}] $half_inputs
 set_input_delay {*}$core -min 0 $half_inputs
 set_output_delay {*}$core -max [expr {0.5 * $core_period}] $half_outputs
 set_output_delay {*}$core -min 0 $half_outputs
+
+# Scan inputs carry no functional data
+# With scan_en held at 0, every scan flop loads D and ignores SI, and the scan_in ports
+# reach nothing but SI pins (make scan-in-proof), so their setup paths are false here.
+# The kit's setup arcs on SI are unconditional. Hold from the ports stays checked.
+set_false_path -setup -from [get_ports scan_in*]

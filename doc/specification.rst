@@ -1931,9 +1931,8 @@ output as the next flop of a chain will. The stitch stage (``make meter-stitch``
 location after detailed placement, in serpentine bands, and connects each QN to
 the next SI, adding no cell (run record scan-stitch). In the RTL every
 partition's ``scan_out`` and the top's own two bits are tied to 0. The
-partitions' timing views are still written from the unstitched placement, so
-the top's ``scan_out[9:0]`` have no timing arc there yet, and the top flow lists
-them by name as untimed.
+partitions' timing views are written from their stitched, routed databases, so
+every scan port is timed in shift mode at every level.
 
 An SDFH flop stores the inverse of its SI, so a chain of L flops returns the
 shifted pattern inverted when L is odd. ``make scan-shift`` flushes a walking one
@@ -2110,5 +2109,92 @@ assumes the full skew budget and OCV on every unshared clock buffer at once
 (-74 ps at FF, -98 ps at SS). Up to about 35 ps of hold can therefore be left
 to the top. The top fixes it between the pin and its station, where the
 output paths have more than 200 ps of setup slack. The flat hold check at SS and
-FF with 5% OCV decides, and the flat timing script that runs it is not built
-yet.
+FF with 5% OCV decides (``make flat-timing``). It times the whole block on the
+signed-off netlists and parasitics of every level and reports each of
+``u_meter0`` to ``u_meter3`` on a row of its own, so that one set of meter
+budgets is shown to hold in all four placements.
+
+Timing constraints
+==================
+
+Each level has one constraint file per mode. Functional mode runs ``clk`` at
+941 ps (1.0625 GHz) and ``axi_clk`` at twice that. Shift mode runs ``clk`` at
+10 ns, and the divider keeps running. Every file sets 28 ps of setup and 8 ps of
+hold uncertainty, and 5% early and late derates on cells and nets. The SRAMs
+have a typical view only, so their cells get 10% instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports of the top
+     - Functional
+     - Shift
+     - Reference
+   * - ``desc_*`` (west, the parser abuts)
+     - 376 ps each way
+     - 5,000 ps
+     - ``clk``
+   * - ``verdict_*`` (east, across a channel)
+     - 470 ps out
+     - 5,000 ps
+     - ``clk``
+   * - ``s_axi_*`` (north)
+     - 1,035 ps each way
+     - 10,000 ps
+     - ``axi_clk``
+   * - ``rst_n``, ``axi_rst_n``, ``axi_phase``
+     - 470.5 ps
+     - 5,000 ps
+     - ``clk``
+   * - ``scan_en``, ``scan_in``, ``scan_out`` (south)
+     - 470.5 ps
+     - 4,000 ps
+     - ``clk``
+
+Every external delay counts from the mean clock arrival at the level's own
+registers, and every minimum is 0 at the top. The partitions' budgets are in
+the previous section. They are the same in both modes, except for the scan
+ports in shift.
+
+The constraints hold these exceptions, each with the comment beside it in the
+constraint file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Exception
+     - Reason
+     - Proof
+   * - ``scan_en`` held at 0 (functional, every level)
+     - Functional operation never raises it. Its loads are timed in shift mode.
+     - Case analysis, not a path exception. The testbench keeps ``scan_en``
+       low in every functional run.
+   * - ``scan_en`` held at 1 (shift, every level)
+     - Shift raises it for the whole load and unload.
+     - Case analysis. ``make scan-shift`` shifts every chain with it high.
+   * - setup false path from ``scan_in`` (functional, top)
+     - With ``scan_en`` low a scan flop loads D and ignores SI, but the kit's
+       setup arcs on SI are unconditional. Hold from the ports stays checked.
+     - ``make scan-in-proof``, on the routed netlists of every level.
+
+``make scan-in-proof`` traces each ``scan_in`` port through buffers, inverters
+and hold cells, across the partition boundaries. It fails unless every pin that
+it reaches is the SI pin of a scan flop whose SE is driven from ``scan_en``
+through buffering cells with an even number of inversions. ``make
+scan-in-proof-fail`` shows it failing on a gate in the path, an inverted enable,
+a lockup latch, an unreadable netlist and a missing partition. The proof holds
+only for the netlists that it read, so it runs in ``make signoff`` after every
+rebuild.
+
+Without the exception, the top's 470.5 ps budget on ``scan_in`` and the
+partitions' own 300 ps input budget on the same pins added up to more than the
+period, so the flat run missed setup at every partition's ``scan_in`` (by
+121.9 ps at ``u_lookup``, run record top-floorplan-west), while every
+functional path met it.
+
+The flow itself leaves hold between ``clk`` and ``axi_clk`` out of the repairs
+that load both corners, and repairs it in a session of each corner (see
+Clocking). This is a setting of the repair, not a constraint, and sign-off
+times those paths at every corner.

@@ -101,7 +101,7 @@ $$(eval $$(call flow_stage,$(1),groute,build/$(1)/stamps/cts flow/common/groute.
 $$(eval $$(call flow_stage,$(1),droute,build/$(1)/stamps/groute flow/common/droute.tcl \
   $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_FUNC),\
   $(call flow_openroad,$(1),droute,$$($(1)_FUNC))))
-$$(eval $$(call flow_stage,$(1),eco,build/$(1)/stamps/droute flow/common/eco.tcl \
+$$(eval $$(call flow_stage,$(1),eco,build/$(1)/stamps/droute flow/common/eco.tcl flow/common/repair.tcl \
   $$(FLOW_COMMON) $$($(1)_CONFIG) $$($(1)_FUNC),\
   $(call flow_openroad,$(1),eco,$$($(1)_FUNC))))
 $$(eval $$(call flow_stage,$(1),finish,build/$(1)/stamps/eco flow/common/finish.tcl \

@@ -57,6 +57,8 @@ for level in LEVELS:
 STEPS += [
     Step("scan-shift", "script", ["make", "scan-shift"], 2 * HOUR,
          after=[f"build-{level}" for level in LEVELS], reads=["build/mtr_top/8_stitch.chains"]),
+    Step("scan-in-proof", "script", ["make", "scan-in-proof"], HOUR,
+         after=[f"build-{level}" for level in LEVELS], reads=[f"build/{level}/12_final.v" for level in LEVELS]),
     Step("reset-sim", "script", ["make", "reset-sim"], HOUR),
     Step("flat-timing", "script", ["make", "flat-timing"], 3 * HOUR,
          after=[f"signoff-{level}" for level in LEVELS], reads=sum(map(signoff_outputs, LEVELS), [])),
