@@ -157,8 +157,27 @@ $(TOP_BUILD)/11_route.odb: $(TOP_BUILD)/11_route.stamp
 
 top-droute: $(TOP_BUILD)/11_route.odb
 
+# Repair after detailed routing: setup and slew at SS on the extracted wires, hold
+# in a session of each corner, then the changed nets routed again
+top_eco = $(call top_run,openroad -no_init -exit $(TOP_FLOW)/eco.tcl,TOP_ECO_STEP=$(1) TOP_ECO_IN=$(2) TOP_ECO_OUT=$(3) $(4),$(3))
+
+$(TOP_BUILD)/11_eco.stamp: $(TOP_BUILD)/11_route.odb top-always
+	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl flow/common/repair.tcl $(TOP_COMMON) $(TOP_VIEWS))
+
+$(TOP_BUILD)/11_eco.odb: $(TOP_BUILD)/11_eco.stamp
+	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/extract.tcl,TOP_EXTRACT_STAGE=11_route,11_route_extract)
+	$(call top_eco,repair,11_route,11_eco_repair)
+	$(call top_eco,hold,11_eco_repair,11_eco_ff,FLOW_CORNER=ff)
+	$(call top_eco,hold,11_eco_ff,11_eco_tt,FLOW_CORNER=tt)
+	$(call top_eco,hold,11_eco_tt,11_eco_ss,FLOW_CORNER=ss)
+	$(call top_eco,route,11_eco_ss,11_eco)
+	@cat $(@D)/reports/11_eco.rpt
+
+.PHONY: top-eco
+top-eco: $(TOP_BUILD)/11_eco.odb
+
 # Fill, final checkpoint, netlist and parasitics
-$(TOP_BUILD)/12_final.stamp: $(TOP_BUILD)/11_route.odb top-always
+$(TOP_BUILD)/12_final.stamp: $(TOP_BUILD)/11_eco.odb top-always
 	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_VIEWS))
 
 $(TOP_BUILD)/12_final.odb: $(TOP_BUILD)/12_final.stamp

@@ -41,4 +41,17 @@ set out [open $reports/11_route_markers.rpt w]
 puts $out "route_drc_markers $markers"
 close $out
 
+# Rename every net that shares its name with a cell. The clock tree's delay
+# stages and their nets were both named clk_delay_N, which neither the parasitics
+# reader nor Yosys can take back.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "Detailed routing: $renamed nets renamed apart from cells"
+
 flow_save 11_route

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_ROOT)/flow/mtr_top/setup.tcl
 set ::clock_tree_built 1
-top_open 11_route
+top_open 11_eco
 set block [ord::get_db_block]
 set reports $build/reports
 
@@ -30,18 +30,6 @@ foreach inst $untouchable {
   $inst setDoNotTouch 1
 }
 flow_check_supplies
-
-# Rename every net that shares its name with a cell. The clock tree's delay
-# stages and their nets were both named clk_delay_N, and Yosys cannot read such
-# a netlist back.
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
-puts "Finish: $renamed nets renamed apart from cells"
 
 # Write the database and DEF before extraction
 flow_save 12_final
