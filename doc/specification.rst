@@ -1899,9 +1899,9 @@ crossed by at least one strap of each net. The partition's rows keep one row
 free at the south and north edges, because a rail on the outline loses its vias
 to the straps (run record meter-pdn-edge-rail).
 
-The top has the same rails and M5 straps in its own rows, and a mesh of 1.6 um
-straps on M8 and M9, one VDD and one VSS strap every 10.8 um, placed so that
-both nets run over the spine. Via stacks join the M8 straps to the top's M5
+The top has the same rails and M5 straps in its own rows. Above them, 1.6 um
+M8 straps run one VDD and one VSS every 10.8 um, placed so that both nets run
+over the spine, and 1.96 um M9 straps run one of each net every 6 um. Via stacks join the M8 straps to the top's M5
 straps and to every partition's M5 straps, and the M9 straps are the top's
 supply pins. A stack stands at every crossing of an M8 and an M5 strap of one
 net, every 5.4 um along each M8 strap. Keeping only every fourth column, to give
@@ -1912,11 +1912,25 @@ partition's whole 1% share, which the partitions' own sign-off, fed at every M5
 pin, does not see. With the operation inputs on the lookup's east edge, the nets
 over the partitions use under 6% of the free M6 tracks (Track budget), so every
 stack is kept (run record top-floorplan-west).
+
+The spine's M5 straps reach its outermost rails, and the partitions' halo is
+left out of the grid on their north and south sides for that. With the rows'
+0.54 um halo, the straps stopped 0.5 um short of the edge rails, which were then
+fed along M1 and M2 from the channels, and the drop at the spine's east end was
+87 mV (12.4%). On a copy of the routed top, the reaching straps and the denser
+M9 took the worst drop to 5.6% on VDD and 6.7% on VSS, both at ``u_lookup``,
+where the sign-off feeds each partition's current at the centre line of its M5
+pins. A wider M8 adds stacks and with them M6 and M7 shapes over the
+partitions, so M8 keeps its width. About 25 mV of the 39.5 mV at ``u_lookup``
+lies on the partition's own 0.12 um M5 pins between the top's stacks and that
+centre line (run record top-repair-ir).
+
 The block is fed through bumps on a 25 x 50 um grid with the rails alternating
 along each row, so each rail's bumps are 50 um apart both ways. Each bump is a
 16 um pad over the M9 straps of its net. ``make top-bumps`` writes the IR-drop
 sources of the top's sign-off configuration from the built grid, three points
-on every M9 strap under a pad (24 VDD and 21 VSS pads on the 399.6 um outline).
+on every M9 strap under a pad (24 VDD and 21 VSS pads on the 399.6 um outline,
+189 and 171 points).
 Static IR drop is measured by signoff on the routed grid of each level.
 
 Scan

@@ -27,17 +27,24 @@ set axi_overhang 3.5
 set scan_span 4.0
 set strip_modules {u_west.*}
 
-# Power grid: M5 straps in the top's rows as in the partitions, and a mesh of
-# 1.6 um M8 and M9 straps, one VDD and one VSS every 10.8 um; the M8 offset puts
-# both nets over the spine
+# Power grid: M5 straps in the top's rows as in the partitions, 1.6 um M8
+# straps with one VDD and one VSS every 10.8 um, and 1.96 um M9 straps every
+# 6 um; the M8 offset puts both nets over the spine
 set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 5.4
 set m5_offset 1.5
-set mesh_width 1.6
-set mesh_spacing 3.8
-set mesh_pitch 10.8
+# The stacks from the M5 straps and pins land under the M8 straps. M8 keeps its
+# width and pitch, because a wider or added strap grows or adds stacks, and
+# with them M6 and M7 shapes over the partitions.
+set m8_width 1.6
+set m8_spacing 3.8
+set m8_pitch 10.8
 set m8_offset 1.9
+# M9 straps just under the 2 um width limit need 1 um spacing
+set m9_width 1.96
+set m9_spacing 1.04
+set m9_pitch 6.0
 set m9_offset 1.9
 
 # Scan: the divider and its reset pipeline are never scanned
