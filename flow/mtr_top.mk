@@ -5,7 +5,7 @@ TOP_FLOW := flow/mtr_top
 TOP_RTL ?= $(sort $(wildcard rtl/*.sv))
 TOP_SDC ?= constraints/mtr_top.func.sdc
 TOP_SHIFT_SDC ?= constraints/mtr_top.shift.sdc
-TOP_THREADS ?= 8
+TOP_THREADS ?= 12
 
 # Partition views from their own flows
 TOP_METER_VIEWS ?= build/mtr_meter/views
@@ -158,7 +158,9 @@ $(TOP_BUILD)/11_route.odb: $(TOP_BUILD)/11_route.stamp
 top-droute: $(TOP_BUILD)/11_route.odb
 
 # Repair after detailed routing: setup and slew at SS on the extracted wires, hold
-# in a session of each corner, then the changed nets routed again
+# in a session of each corner, then the changed nets routed again. It does not
+# feed the fill stage yet, since its routing step has not been run to the end on
+# the top (run record top-repair-ir).
 top_eco = $(call top_run,openroad -no_init -exit $(TOP_FLOW)/eco.tcl,TOP_ECO_STEP=$(1) TOP_ECO_IN=$(2) TOP_ECO_OUT=$(3) $(4),$(3))
 
 $(TOP_BUILD)/11_eco.stamp: $(TOP_BUILD)/11_route.odb top-always
@@ -177,7 +179,7 @@ $(TOP_BUILD)/11_eco.odb: $(TOP_BUILD)/11_eco.stamp
 top-eco: $(TOP_BUILD)/11_eco.odb
 
 # Fill, final checkpoint, netlist and parasitics
-$(TOP_BUILD)/12_final.stamp: $(TOP_BUILD)/11_eco.odb top-always
+$(TOP_BUILD)/12_final.stamp: $(TOP_BUILD)/11_route.odb top-always
 	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_VIEWS))
 
 $(TOP_BUILD)/12_final.odb: $(TOP_BUILD)/12_final.stamp

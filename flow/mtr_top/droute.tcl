@@ -6,11 +6,12 @@ top_open 10_groute
 set reports $build/reports
 file mkdir $reports
 
-# Read the overflow that global routing left. Without any, the router runs to
-# its own end. With some it does not converge (112 overflow left 28,959, 8,185
-# and 6,536 markers after the first three iterations, at eight to ten minutes
-# each), so it stops after four iterations, and the markers left are a miss
-# that sign-off counts.
+# Read the overflow that global routing left, and stop the router after 16
+# iterations. On the spine's overflow of 112 the markers went from 28,959 after
+# the first iteration to 37 after the 16th, two minutes or less each from the
+# fifth on, and the 17th, whose rip-up reaches further, ran past 15 minutes
+# without a change (run record top-repair-ir). The repair stage routes the
+# marked nets again in rounds of its own.
 if {![file exists $reports/10_groute_overflow.rpt]} {
   flow_fail "no overflow report from global routing"
 }
@@ -20,14 +21,10 @@ close $report
 if {![string is integer -strict $overflow]} {
   flow_fail "unreadable overflow report from global routing: '$overflow'"
 }
-set iterations {}
-if {$overflow > 0} {
-  puts "Detailed routing: global routing left $overflow overflow, stopping after four iterations"
-  set iterations {-droute_end_iter 3}
-}
+puts "Detailed routing: global routing left $overflow overflow"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/maze.log \
-  -drc_report_iter_step 5 -verbose 1 {*}$iterations
+  -drc_report_iter_step 5 -droute_end_iter 15 -verbose 1
 
 # Count the markers that the router left; sign-off judges them
 set markers 0
