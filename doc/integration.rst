@@ -509,7 +509,9 @@ minimums are 0 ps. Inputs are driven by a BUFx4_ASAP7_75t_R in both modes.
 ``scan_en`` is held at 0 in the functional mode by case analysis, so you must keep
 it at 0 in functional operation. Its loads, 6,196 scan flops and 74 clock gates
 of the top and the five partitions' ``scan_en`` pins, are timed only in shift
-mode, at 10 ns.
+mode, at 10 ns. Setup from ``scan_in`` is not timed in the functional mode,
+because with ``scan_en`` low no scan flop takes its SI. Hold from ``scan_in`` is
+checked in both modes (Egersund-MTR specification, section Timing constraints).
 
 Inside the block, one set of budgets holds at the lookup and at all four meter
 placements, because the top puts a station register within 20 um of each
@@ -568,9 +570,9 @@ Supply
 ======
 
 ``VDD`` and ``VSS`` are the block's only supplies, and its supply pins are its M9
-straps. The top's mesh is 1.6 um straps on M8 (west to east) and M9 (south to
-north), one VDD and one VSS strap every 10.8 um. The M8 straps are offset so
-that both nets run over the spine. The top's rows have rails on M1 and M2 and
+straps. The top's mesh has 1.6 um straps on M8 (west to east), one VDD and one
+VSS strap every 10.8 um, offset so that both nets run over the spine, and
+1.96 um straps on M9 (south to north), one of each net every 6 um. The top's rows have rails on M1 and M2 and
 M5 straps of 0.12 um, a VDD and VSS pair every 5.4 um, as in the partitions.
 Each partition's M5 straps are its supply pins.
 
@@ -603,10 +605,8 @@ under it.
 
 ``make top-bumps`` writes the IR-drop sources of the top's sign-off
 configuration (``signoff/mtr_top.bumps.toml``) from the built grid, three points
-on every M9 strap under a pad, 108 for VDD and 99 for VSS. The file in the
-repository was written from the grid of the 399.6 x 152.28 um outline and is
-unchanged from the previous outline's, since the M9 straps and pad rows did not
-move. If the DPU's bump map lands
+on every M9 strap under a pad, 189 for VDD and 171 for VSS. The file in the
+repository was written from the grid of the release. If the DPU's bump map lands
 on a copy at other positions, the sources must be written for those positions
 and the IR drop measured again.
 

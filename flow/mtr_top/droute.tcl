@@ -8,10 +8,10 @@ file mkdir $reports
 
 # Read the overflow that global routing left, and stop the router after 16
 # iterations. On the spine's overflow of 112 the markers went from 28,959 after
-# the first iteration to 37 after the 16th, two minutes or less each from the
-# fifth on, and the 17th, whose rip-up reaches further, ran past 15 minutes
-# without a change (run record top-repair-ir). The repair stage routes the
-# marked nets again in rounds of its own.
+# the first iteration to 37 after the 16th, about two minutes each from the
+# fifth on. The 17th, whose rip-up reaches further, took nine minutes to get
+# through 60% of the die (19 markers), so the later ones are left out to bound
+# the run (run record top-repair-ir).
 if {![file exists $reports/10_groute_overflow.rpt]} {
   flow_fail "no overflow report from global routing"
 }

@@ -122,6 +122,8 @@ it.
 | `make flow-check` | shows the flow stopping on each kind of bad input |
 | `make meter-final`, `make lookup-final` | a partition through clock tree, routing, repair after routing, fill, GDS and its timing views |
 | `make top-final` | the top to GDS, with the partitions' layouts merged and each copy's box checked |
+| `make top-eco` | the top's repair after routing, in a session of each corner (not yet feeding the fill stage) |
+| `make scan-in-proof` | proves on the routed netlists that every `scan_in` reaches only SI pins, which the functional constraints' exception needs |
 | `make signoff` | every level rebuilt and signed off, and the project's scripts, with one summary (about four hours) |
 | `make handoff` | the hand-off views of every level with a manifest (`HANDOFF_DRAFT=1` ships them with the misses listed) |
 | `make track-budget` | nets across each region of the placed top against its tracks at 70% |
