@@ -18,8 +18,7 @@ on the current RTL. ``make model`` runs the two Murphi models,
 ``meter_pipeline`` and ``op_handshake``, with their fault variants (Egersund-MTR
 specification, section Model checking). Model tests are the reference model's
 unit tests (``make model-test``). ``scripts/check_floorplan.py`` is the
-floorplan check of a placed partition. A check marked "not yet built" does not
-exist yet, and its row stays open until it does. The last column names the
+floorplan check of a placed partition. The last column names the
 check that covers each row. Its results are kept in the run records.
 
 .. list-table::
@@ -78,7 +77,7 @@ check that covers each row. Its results are kept in the run records.
        generated on ``clk`` and held until ``axi_clk`` has given two edges
        after both resets are released.
      - ``test=powerup``, ``make model`` (``op_handshake``, power-up),
-       four-state reset simulation (not yet built)
+       four-state reset simulation (``make reset-sim``)
    * - D6
      - Core reset alone while an AXI table write is in the lookup. The
        completion never comes, BVALID never rises and every later access
@@ -110,7 +109,7 @@ check that covers each row. Its results are kept in the run records.
      - minor
      - The divider and its reset register are not scanned, and the divider's
        reset is forced off while ``scan_en`` is high.
-     - scan shift script (not yet built)
+     - ``make scan-shift``
    * - D10
      - Age clamp with CIR x 2^23 = CBS and a descriptor accepted a few ticks
        before the clamp. Tc refills short of CBS.
@@ -147,7 +146,7 @@ check that covers each row. Its results are kept in the run records.
      - serious
      - The divider register hangs directly on the top's tap, ahead of the
        local tree.
-     - insertion-delay script (not yet built)
+     - ``make clock-insertion`` (divider row)
    * - D14
      - Partition heights of 64 and 142 um are not whole row pairs, so MX and
        R180 copies swap the rails.
@@ -162,7 +161,7 @@ check that covers each row. Its results are kept in the run records.
      - The spine starts at the lookup's east edge. The credit return is
        counted as a registered cycle, and the strip gets its own clock branch.
      - the top flow's side check of the strip (run record top-fences), flat
-       timing script of the credit path (not yet built)
+       timing (``make flat-timing``)
    * - S1
      - A READ or a walker VISIT moves the window entry's last tick to its own
        tick without refilling. A meter updated at tick 100, read at 500 and
@@ -246,8 +245,8 @@ check that covers each row. Its results are kept in the run records.
      - serious
      - Software and every bench run write every reachable entry and every
        meter in use before the first descriptor.
-     - ``test=powerup`` (two-state), four-state reset simulation (not yet
-       built)
+     - ``test=powerup`` (two-state), four-state reset simulation (``make
+       reset-sim``)
    * - P6
      - The 297 pins on the lookup's east edge need 20.4 um of edge at 70% M4
        use, more than the 14.04 um spine. Every 84 um indirection macro spans
@@ -282,7 +281,7 @@ check that covers each row. Its results are kept in the run records.
      - minor
      - The budget stays. The top closes up to about 35 ps between the pin and
        its station, where setup has more than 200 ps of slack.
-     - flat timing script (not yet built)
+     - ``make flat-timing``
    * - P10
      - A CONFIG read during a pending CONFIG write can see the new
        ``TICK_SHIFT`` (applied at W0) with the old ``REGION_LOG2`` (applied at
@@ -485,6 +484,30 @@ buckets in ``test=same_meter`` and a tick crossing of 2^18 in
 for a hit at M0. The sub-bank is then read with its write enable low, and the
 data is used by no request, so no output changes; only the SRAM's pins and
 power see it.
+
+The top's draw leaves two survivors on every run, and the check passes with 29
+of 30 killed over all modules and 19 of 20 in control logic.
+
+* Mutant 22 inverts ``u_reset.core_ready_visible`` (``mtr_top_reset.sv``). The
+  register loads only on ``clk`` edges where ``axi_phase`` is low, and its only
+  reader, the AXI slave's ready logic and STATUS bit 1, samples it on
+  ``axi_clk`` edges, which fall on the other ``clk`` edges. On those edges the
+  mutant has stored its own inverse again and shows the true value, so a
+  zero-delay simulation (the testbench, sign-off's mutants and gate-level runs)
+  never sees it: four seeds of 150,000 ``axi_clk`` edges each, with random
+  resets, gave no difference at any ``axi_clk`` edge. In silicon the ``axi_clk``
+  flops would take the value from before the edge, so READY would stay 0 and
+  every run would hang in bring-up. No test of the project can kill it, because
+  no simulation with timing is run. This is a gap of the checks, not of the
+  design.
+* Mutant 109 resets one window entry's ``countdown`` to 2 instead of 0
+  (``mtr_meter_entry.sv``). It is equivalent. ``countdown`` is read only through
+  ``settled`` and ``settled_next``, both ANDed with ``valid``. ``valid`` rises
+  only with ``allocate``, and the window drives ``refer`` as ``match |
+  allocate``, so every allocation loads ``countdown`` with its full count in the
+  same edge. A k-induction proof in Yosys of the entry against the mutant, with
+  ``refer`` driven that way, succeeded at depth 6, and failed in two steps when
+  ``refer`` was driven by ``match`` alone.
 
 ``test=window_credit`` covers partitions 0 and 1 with every sub-bank and every
 window position, and partitions 2 and 3 with one sub-bank each. After a core
