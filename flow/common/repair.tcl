@@ -217,7 +217,7 @@ proc repair_markers {file} {
 # survives the first passes can hold the router's stubborn iterations for ten minutes
 # each (meter: one marker from the 5th to past the 7th iteration), so each round stops
 # after 8 iterations; the nets that a marker names then lose their wires and are
-# routed again, up to three rounds.
+# routed again in the next round, up to three rounds. The last round's markers stay.
 proc repair_route {} {
   global build reports
   set block [ord::get_db_block]
@@ -245,7 +245,7 @@ proc repair_route {} {
     }
     lassign [repair_markers $drc_report] markers marked
     puts "Detailed routing, round $round: $markers markers left"
-    if {!$markers} break
+    if {!$markers || $round == 3} break
     set cleared [repair_destroy_wires $marked]
     puts "Detailed routing, round $round: wires of $cleared marked nets removed"
     if {!$cleared} break
