@@ -60,3 +60,35 @@ scan-in-proof-fail:
 	$(call scan_in_fails,missing_partition,$(SCAN_IN_CASES)/mtr_top.v,\
 	  module mtr_meter of instance u_meter0 not found)
 	@echo "scan-in-proof-fail: 6 passed, 0 failed"
+
+# Equivalence proof of the window entry's countdown reset mutant
+MUTANT_PROOF_OUT ?= build/mutant_proof
+MUTANT_PROOF := python3 tests/cases/mutant_proof/mutant_proof.py
+
+.PHONY: mutant-proof mutant-proof-fail
+
+mutant-proof:
+	@mkdir -p $(MUTANT_PROOF_OUT)
+	@set -o pipefail; $(MUTANT_PROOF) --out $(MUTANT_PROOF_OUT) | tee $(MUTANT_PROOF_OUT)/mutant_proof.log
+
+# Show that the proof fails where it must
+# $(call mutant_proof_fails,case,arguments,expected failure)
+define mutant_proof_fails
+	@echo "[mutant-proof-fail] $(1): proving a case that must fail"
+	@if $(MUTANT_PROOF) $(2) --out $(MUTANT_PROOF_OUT)/fail > $(MUTANT_PROOF_OUT)/fail/$(1).log 2>&1; then \
+	  echo "[mutant-proof-fail] $(1): FAIL, the proof accepted it"; exit 1; \
+	elif ! grep -q '^mutant-proof: FAIL' $(MUTANT_PROOF_OUT)/fail/$(1).log || ! grep -q -F "$(strip $(3))" $(MUTANT_PROOF_OUT)/fail/$(1).log; then \
+	  echo "[mutant-proof-fail] $(1): FAIL, stopped for another reason"; tail -n 5 $(MUTANT_PROOF_OUT)/fail/$(1).log; exit 1; \
+	else \
+	  echo "[mutant-proof-fail] $(1): PASS, $$(grep -m1 -F "$(strip $(3))" $(MUTANT_PROOF_OUT)/fail/$(1).log)"; \
+	fi
+endef
+
+# refer from match alone misses the load on allocation; the mutant's own copy no longer holds the pattern
+mutant-proof-fail: mutant-proof
+	@rm -rf $(MUTANT_PROOF_OUT)/fail && mkdir -p $(MUTANT_PROOF_OUT)/fail
+	$(call mutant_proof_fails,match_only,--refer match,\
+	  FAIL mtr_meter_entry_miter.settled_equal: counterexample at step 2 of the base case)
+	$(call mutant_proof_fails,mutated_entry,--entry $(MUTANT_PROOF_OUT)/mtr_meter_entry_mutant.sv,\
+	  found 0 times in $(MUTANT_PROOF_OUT)/mtr_meter_entry_mutant.sv)
+	@echo "mutant-proof-fail: 2 passed, 0 failed"

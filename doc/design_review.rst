@@ -494,8 +494,10 @@ of 30 killed over all modules and 19 of 20 in control logic.
   ``axi_clk`` edges, which fall on the other ``clk`` edges. On those edges the
   mutant has stored its own inverse again and shows the true value, so a
   zero-delay simulation (the testbench, sign-off's mutants and gate-level runs)
-  never sees it: four seeds of 150,000 ``axi_clk`` edges each, with random
-  resets, gave no difference at any ``axi_clk`` edge. In silicon the ``axi_clk``
+  never sees it. A one-off differential simulation of four seeds of 150,000
+  ``axi_clk`` edges each, with random resets, gave no difference at any
+  ``axi_clk`` edge; its script was not kept, so that figure cannot be rebuilt
+  from the repository. In silicon the ``axi_clk``
   flops would take the value from before the edge, so READY would stay 0 and
   every run would hang in bring-up. No test of the project can kill it, because
   no simulation with timing is run. This is a gap of the checks, not of the
@@ -505,9 +507,13 @@ of 30 killed over all modules and 19 of 20 in control logic.
   ``settled`` and ``settled_next``, both ANDed with ``valid``. ``valid`` rises
   only with ``allocate``, and the window drives ``refer`` as ``match |
   allocate``, so every allocation loads ``countdown`` with its full count in the
-  same edge. A k-induction proof in Yosys of the entry against the mutant, with
-  ``refer`` driven that way, succeeded at depth 6, and failed in two steps when
-  ``refer`` was driven by ``match`` alone.
+  same edge. ``make mutant-proof`` proves by k-induction at depth 6 that the
+  entry and the mutant agree on every output when ``refer`` is driven as
+  ``match | allocate``, from reset and with the clock gates read as enables.
+  ``make mutant-proof-fail`` shows the same proof finding a counterexample on
+  ``settled`` two cycles after reset when ``refer`` is driven by ``match``
+  alone. Both run in ``make check``. The proof covers one entry, with the
+  other entries of the window as free inputs.
 
 ``test=window_credit`` covers partitions 0 and 1 with every sub-bank and every
 window position, and partitions 2 and 3 with one sub-bank each. After a core

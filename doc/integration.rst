@@ -188,7 +188,7 @@ Spans are pin centres in the block frame, with the block in R0.
    * - ``VDD``, ``VSS``
      - whole outline
      - M9
-     - straps every 10.8 um
+     - straps every 6 um
      - see Supply
 
 The top routes signals on M2 to M7 and carries its supply mesh on M8 and M9. The
@@ -216,13 +216,13 @@ edges face the spine, with each clock pin at the corner next to the central gap.
      - y 1.3 to 62.7
    * - lookup, east
      - ``lk_in_index`` and ``lk_in_opdata`` (140), ``lk_out_rdata`` (128)
-       and the other ``lk_out_*`` (167), in that order from the south
+       and the other ``lk_out_*`` (174), in that order from the south
      - M4
-     - y 23.6 to 59.7
+     - y 21.0 to 63.2
    * - lookup, east
      - ``scan_out``, ``scan_in``, ``scan_en``, ``rst_n``, then ``clk``
      - M4
-     - y 60.2 to 61.7, ``clk`` at 62.65
+     - y 63.4 to 64.0, ``clk`` at 64.24
    * - meter, south (R0 copy)
      - ``mt_req_*`` (140), ``mt_rsp_*`` (75), scan and reset (6), ``clk``
      - M3
@@ -246,7 +246,7 @@ south to the spine and on M6 along the spine to its taps.
    * - Tap
      - Place
    * - ``u_lookup/clk``
-     - top of the lookup's east edge (x 103.5, y 62.65 um), below the spine
+     - top of the lookup's east edge (x 103.5, y 64.24 um), below the spine
    * - ``u_meter0`` to ``u_meter3``, ``clk``
      - the spine's south (y 67.5) and north (y 84.78) edges, at x 253.45 (west
        meters) and 261.58 (east meters), about 4 um from the middle of the
@@ -723,54 +723,73 @@ shifted through the top's ports (run record top-floorplan-west).
 Hand-off views
 ==============
 
-``make handoff`` brings the three levels up to date (``make top-final``, ``make
-meter-final`` and ``make lookup-final``), clears ``build/handoff`` and copies the
-views into it.
+``make handoff`` collects the views of the routed levels into
+``build/handoff`` and writes ``MANIFEST.txt`` beside them, with each file's
+generator, corner or mode, sign-off run and commit. It builds nothing. It
+fails when a view is missing or empty, when a level's database is newer than
+its sign-off run, when the merged GDS does not hold each partition's own
+layout, or when the flat netlist does not link. With ``HANDOFF_DRAFT=1`` a
+level whose sign-off did not pass is shipped and marked DRAFT in the
+manifest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 22 22
+   :widths: 20 36 22 22
 
    * - View
      - Files in ``build/handoff``
      - Written by
      - Rebuild with
    * - layout
-     - ``gds/mtr_top.gds``, ``gds/mtr_meter.gds``, ``gds/mtr_lookup.gds``
-     - the GDS stage (``flow/common/gds.py``), which merges the partitions'
-       layouts into the top's
+     - ``gds/mtr_top.gds`` (with the partitions merged), ``gds/mtr_meter.gds``,
+       ``gds/mtr_lookup.gds``
+     - the GDS stage (``flow/common/gds.py``)
      - ``make top-gds``, ``make meter-gds``, ``make lookup-gds``
    * - netlists
      - ``netlist/mtr_top.v``, ``netlist/mtr_meter.v``,
-       ``netlist/mtr_lookup.v``, and ``netlist/mtr_top_all_levels.v`` (all
-       three in one file)
-     - the finish stage, without fillers and tap cells
+       ``netlist/mtr_lookup.v``, and ``netlist/mtr_top_flat.v`` (the top and
+       one definition of each partition, five instances, no black box)
+     - the finish stage, without fillers and tap cells, and ``make handoff``
+       for the flat file
      - ``make top-finish``, ``make meter-finish``, ``make lookup-finish``
    * - parasitics
-     - ``spef/mtr_top.spef``, ``spef/mtr_meter.spef``,
-       ``spef/mtr_lookup.spef``
-     - the finish stage, one extraction per level, read at SS and FF alike
-     - as the netlists
-   * - partition abstracts
-     - ``lef/mtr_meter.lef``, ``lef/mtr_lookup.lef``
-     - the views stage (``flow/common/abstract.tcl``)
-     - ``make meter-views``, ``make lookup-views``
-   * - partition timing models
-     - ``lib/mtr_meter_{ss,tt,ff}.lib``, ``lib/mtr_lookup_{ss,tt,ff}.lib``
+     - ``spef/<level>_SS.spef``, ``spef/<level>_TT.spef``,
+       ``spef/<level>_FF.spef`` of each level
+     - the sign-off run of each level
+     - ``make signoff``
+   * - abstracts
+     - ``lef/mtr_top.lef``, ``lef/mtr_meter.lef``, ``lef/mtr_lookup.lef``
+     - the views stage (``flow/common/abstract.tcl``,
+       ``flow/mtr_top/abstract.tcl``)
+     - ``make meter-views``, ``make lookup-views``, ``make top-views``
+   * - timing models
+     - ``lib/<level>_ss.lib``, ``lib/<level>_tt.lib``, ``lib/<level>_ff.lib``
+       of each level
      - the views stage, one session per corner
      - as the abstracts
    * - constraints
-     - ``sdc/<level>.func.sdc`` and ``sdc/<level>.shift.sdc`` of each level,
-       ``sdc/mtr_meter.views.sdc``, ``sdc/mtr_lookup.views.sdc``
-     - ``constraints/`` as kept in the repository, and the views stage for
-       the constraints the timing models were written with
+     - ``sdc/<level>.func.sdc``, ``sdc/<level>.shift.sdc`` and
+       ``sdc/<level>.views.sdc`` of each level
+     - ``constraints/`` as kept in the repository, and the views stage for the
+       constraints that the timing models were written with (without driving
+       cells)
      - edit ``constraints/``, then rebuild the levels
+   * - clock
+     - ``clock/htree.tcl`` and ``clock/htree_taps.rpt``
+     - the H-tree script and the top's clock tree stage
+     - ``make top-cts``
+
+The flat netlist is linked in OpenSTA with every cell's and SRAM's Liberty at
+SS (``scripts/handoff_check.tcl``), and the check fails on a module that is
+missing (``make handoff-fail`` shows it failing on a netlist without
+``mtr_lookup`` and on an empty view). The SPEF of a level is the same file at
+every corner, because the sign-off run extracts one RC corner.
 
 A stage is redone only when the content of its inputs changes. The flow pins
-its thread counts (8 for the meter and the top, 4 for the lookup), because a run
-repeats exactly only at a fixed count. The routed top's database, DEF and tap
-report stay in ``build/mtr_top`` (``12_final.odb``, ``12_final.def``,
-``reports/htree_taps.rpt``).
+its thread counts (8 for the meter, 4 for the lookup and 12 for the top),
+because a run repeats exactly only at a fixed count. The routed top's
+database, DEF and tap report stay in ``build/mtr_top`` (``12_final.odb``,
+``12_final.def``, ``reports/htree_taps.rpt``).
 
 Estimates and open items
 ========================

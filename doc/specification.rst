@@ -1759,7 +1759,7 @@ the track budget of the Floorplan section.
      - ``mt_req`` 140 (x 2 to 70), ``mt_rsp`` 75 (72 to 127.5), scan and
        reset 6 (129.5 to 135.5), clock (138.0)
      - M3
-     - x 2 to 124.5
+     - x 2 to 138.0
    * - lookup west edge
      - ``lk_in`` 178 (the descriptor's fields)
      - M4
@@ -1768,7 +1768,7 @@ the track budget of the Floorplan section.
      - ``lk_in_index`` and ``lk_in_opdata`` 140, ``lk_out_rdata`` 128 and the
        other ``lk_out`` 174, from the south; scan and reset 6; clock at the top
      - M4
-     - y 20.4 to 64.3
+     - y 21.0 to 64.2
 
 Routing layers
 --------------
@@ -1792,7 +1792,7 @@ Clocking
 The clock pin is at the centre of the north edge (x = 199.8 um), on M7. A
 scripted H-tree (``flow/mtr_top/htree.tcl``) runs from it on M7 straight south
 to the spine, and on M6 along the spine to its taps. These are the clock pin of
-``u_lookup`` at the top of its east edge (y 62.7 um, just below the spine), the
+``u_lookup`` at the top of its east edge (y 64.2 um, just below the spine), the
 four meter clock pins at the spine's edges beside the central gap, the top's own
 tap in the spine below the clock pin, and the west strip's tap on a branch of
 its own. Each partition builds its own tree from its clock pin. The H-tree
@@ -1855,8 +1855,9 @@ hold path into or out of the divider's registers misses at the corner.
 With both corners in one session, the timer gives ``axi_clk`` the SS latency up
 to the divider at FF as well (the AXI tap reads 230.7 ps at FF against 255.2 ps
 at SS). The flow therefore repairs hold between ``clk`` and ``axi_clk`` in a
-session of each corner after the clock tree, and leaves those paths out of the
-repairs that load both corners.
+session at FF and then one at SS after the clock tree, and in a session of each
+corner (FF, TT, SS) in the repair after routing, and leaves those paths out of
+the repairs that load both corners.
 
 In shift mode ``clk`` runs at 10 ns and the divider keeps running, so
 ``axi_clk`` runs at 20 ns.

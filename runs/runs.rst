@@ -175,9 +175,10 @@ area with utilization over the rows left after macros and halos.
      - 1,810
      - 4,241.4 um2, 55.9%
 
-Hold is before any hold repair. The partitions' hold misses come from their
--40 ps minimum input delay with ideal clocks. Hold repair belongs to the clock
-tree stage.
+Hold in the placement rows is before any hold repair, where the partitions'
+misses come from their -40 ps minimum input delay with ideal clocks. Rows from
+the clock tree stage on are after hold repair. The figures of each sign-off run
+are also kept in ``runs/signoff.csv``, which ``signoff run --record`` writes.
 
 Records
 -------
@@ -193,15 +194,17 @@ Records
 - top-synth-names, top-fences, top-channels, top-density: top synthesis and floorplan.
 - top-partition-views, top-scan-enable: the top's untimed scan outputs and its
   scan enable, with the decisions that followed.
-- partition-signoff: both partitions' sign-off runs.
-- top-clock-divider: the divider's own branch and hold across the clock domains.
-- top-groute-congestion, top-route: the top's global route, detailed route, GDS,
-  sign-off, flat timing and clock insertion.
 - meter-outline: the meter widened to 139.5 um after global routing failed to converge.
 - partition-sram-clocks: SRAM clock buffers, hold repair and the lookup's profile stack.
 - partition-signoff: the first full sign-off of both routed partitions.
+- top-clock-divider: the divider's own branch and hold across the clock domains.
 - top-groute-congestion: the top's clock tree and its global route, stopped unconverged.
+- top-route: the top's global route, detailed route, GDS, sign-off, flat timing and
+  clock insertion on the first floorplan.
 - partition-closure: repair after routing, the lookup's east edge, SRAM clock feeds and
   both partitions signed off.
 - top-floorplan-west: the new floorplan of the top's west end, its track budget and
   global routes.
+- top-repair-ir: the top's detailed routing run to convergence, the repair after
+  routing and the grid changes for IR drop, on trial copies.
+- release-1.0: the ``make signoff`` run of release 1.0 from a clean checkout.

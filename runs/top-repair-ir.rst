@@ -37,9 +37,8 @@ The 17th iteration is the router's first with its wider rip-up, and it was
 stopped after nine minutes to free the machine for the release build. The
 flow now stops after 16 iterations (about 57 minutes at 8 threads) and leaves
 the markers to sign-off, so the top's routing stays open until the repair
-stage's rounds clear them. The comment in the detailed-routing script of the
-release commit says that the 17th iteration ran without a change, which is
-wrong: it was still removing markers. The comment was corrected after the release.
+stage's rounds clear them. On the new global route of the release build the
+same 16 iterations reached zero markers (run record release-1.0).
 
 Repair after routing
 --------------------

@@ -215,7 +215,7 @@ module mtr_tb;
   longint write_handshake_cycle = -1;
   logic [15:0] write_handshake_address = '0;
 
-  // Stimulus helpers. Verilator copies a module function into every caller but compiles a class method once.
+  // Stimulus functions. Verilator copies a module function into every caller but compiles a class method once.
   class stimulus;
 
     function logic [63:0] random64();

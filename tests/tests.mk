@@ -8,7 +8,7 @@ SIGNOFF_OUT := build/signoff
 test: pytest bench crosscheck
 
 # Run everything that CI runs
-check: test reset-sim reset-sim-fail scan-in-proof-fail signoff-function meter-gpl flow-check signoff-early floorplan-check targets-fail htree-layers-fail signoff-summary-check
+check: test reset-sim reset-sim-fail scan-in-proof-fail mutant-proof mutant-proof-fail signoff-function meter-gpl flow-check signoff-early floorplan-check targets-fail htree-layers-fail signoff-summary-check
 	@echo "check: every step passed"
 
 pytest:
