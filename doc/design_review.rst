@@ -418,7 +418,7 @@ check that covers each row. Its results are kept in the run records.
        feeds every M5 pin and does not see it.
      - serious
      - Every stack is kept.
-     - top sign-off, ir (run record top-floorplan-west)
+     - top sign-off, ir (run record release-1.0)
    * - F2
      - In the top's own rows the same thinning leaves the west strip, the
        central gap and the west channel with one or two columns, or none,
@@ -459,7 +459,7 @@ check that covers each row. Its results are kept in the run records.
        485 against 441.
      - serious
      - Judged at the top's global route with the H-tree routed.
-     - top global route overflow (run record top-floorplan-west)
+     - top global route overflow (run record release-1.0)
    * - F7
      - The AXI4-Lite pins (94 or more on M7 at two tracks each) need 12.0 um
        and do not fit over the 11.9 um west channel.
@@ -473,6 +473,54 @@ check that covers each row. Its results are kept in the run records.
      - minor
      - The tables are brought in line with the built floorplan.
      - specification, sections Floorplan and Channels and pin edges
+
+Results on release 1.0
+----------------------
+
+The covering checks of the serious rows gave the following results on commit
+2e858c4, the release. The testbench tests, the four-state reset simulation
+and the floorplan check ran in ``make check`` on a clean clone of that commit,
+and the testbench also in each level's sign-off run (``bench``). The Murphi
+models ran with ``make model`` on the same RTL. The other checks ran in the
+release run (run record release-1.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Rows
+     - Covering check
+     - Result on the release
+   * - D1 to D8, D11, S1 to S4, P1, P3, P11 to P13, P22
+     - the testbench tests named in each row
+     - every test passes (``make check``; sign-off ``bench`` 15 of 15 at every
+       level)
+   * - D1, D4 to D7, S1 to S3, P3, P11 to P13, P15
+     - ``make model``
+     - 39 passed, 0 failed (248 s)
+   * - D5, P5
+     - ``make reset-sim``
+     - passes (``make check`` and the release run)
+   * - D12, P6, P18
+     - ``scripts/check_floorplan.py``
+     - passes (``make check``)
+   * - D13
+     - ``make clock-insertion``, divider row
+     - the divider register on its own row at 98.4 ps; hold into the
+       divider's registers misses by 4.3 ps at SS and 12.3 ps at FF (open)
+   * - P16, F6
+     - the top's placement and global route
+     - global route with no overflow, detailed routing with no marker
+   * - P17
+     - partition sign-off, hold and clocks
+     - both partitions pass
+   * - P20, P21
+     - the top's clock tree stage and ``make top-htree-layers``
+     - the stage passes its chain check; ``clk_root`` has 51.5 um off M6 and
+       M7 against 5.0 allowed (open)
+   * - F1, F2
+     - top sign-off, ir
+     - open: VDD 5.64%, VSS 6.66% at ``u_lookup``, against 2%
 
 Gaps in the checks
 ------------------

@@ -11,15 +11,12 @@ slave, supply pins and scan chains, and the two copies share no signal. The port
 and registers are described in the interface, and the reasons behind the sizes
 and budgets below in the specification.
 
-The block is not signed off. Its floorplan is being changed to the outline given
-here, in which the spine grows from 14.04 to 17.28 um and the meters north of it
-move up by 3.24 um. The outline and pin positions in this guide are those of the
-current flow scripts (``flow/mtr_top/config.tcl``, ``flow/mtr_top/floorplan.tcl``
-and the partitions' floorplan scripts). No run has yet been made on this
-floorplan, so every measured figure below comes from a run on the previous
-floorplan (399.6 x 149.04 um) and names that run. The release run (``make
-signoff``), which rebuilds every level from a clean checkout and runs the
-sign-off command and the project's scripts on it, will replace them.
+The block is not signed off. Both partitions give SIGNOFF PASS and the top does
+not; its misses are listed at the end of this guide. Every measured figure
+below names its run. Unless another run is named, figures come from the release
+run of release 1.0 (run record release-1.0), ``make signoff`` on a clean clone
+of commit 2e858c4, which rebuilt every level and ran the sign-off command and
+the project's scripts on it.
 
 Outline and neighbours
 ======================
@@ -286,9 +283,9 @@ clock arrival (see Port timing), so your clock tree must account for this
 insertion when it balances the parser, the queue manager and the AXI master
 against each copy.
 
-The figures in the next table are from the previous floorplan. Those from the
-tap report use placement parasitics and the partitions' timing models, and all
-of them rest on the SRAMs' typical-only models, so they are estimates.
+Figures from the tap report use placement parasitics and the partitions' timing
+models, and all of them rest on the SRAMs' typical-only models, so they are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -300,50 +297,46 @@ of them rest on the SRAMs' typical-only models, so they are estimates.
      - Run
    * - tap plus mean insertion behind it, lookup and meter taps
      - 595
-     - 469.0 and 468.4
-     - run record top-clock-divider (``make top-cts``)
-   * - tap plus mean insertion, the top's core flops
+     - 457.9 and 454.8 to 457.1
+     - release run, tap report of ``make top-cts``
+   * - tap plus mean insertion, the top's core flops and the west strip
      - 595
-     - 478.1
-     - run record top-clock-divider
+     - 463.3 and 479.6
+     - release run, tap report
    * - tap plus mean insertion through the divider, AXI flops
      - 714
-     - 485.3
-     - run record top-clock-divider
+     - 459.6
+     - release run, tap report
    * - insertion behind a partition's clock pin, mean (earliest to latest)
      - (none)
-     - meter 220.1 (172.8 to 249.9), lookup 181.9 (134.5 to 249.7)
-     - run record partition-signoff (``make meter-final``,
-       ``make lookup-final``, commit 45cee72's partition flow)
+     - meter 219.8 (173.4 to 254.5), lookup 166.6 (127.9 to 237.1)
+     - release run, the partitions' views
    * - insertion on ``clk``, routed
      - 595
-     - 626.4 at a lookup SRAM, 595.5 at a lookup flop
-     - ``make clock-insertion`` on the sign-off outputs of commit 71fac3c's
-       flow (run record top-floorplan-west)
+     - 611.8 at a lookup SRAM, 581.0 at a lookup flop, 608.9 at a top flop
+     - release run, ``make clock-insertion``
    * - insertion on ``axi_clk``, routed
      - 714
-     - 566.0
-     - ``make clock-insertion``, same run
+     - 532.0
+     - release run, ``make clock-insertion``
    * - skew on ``clk`` across both levels, routed, 5% OCV
      - 100
-     - 192.2, the divider register left out (its own row at 105.0)
-     - ``make clock-insertion``, same run
+     - 198.0 (154.5 at FF), the divider register left out (its own row at 98.4)
+     - release run, ``make clock-insertion``
    * - skew on ``axi_clk``, routed
      - 100
-     - 95.0
-     - ``make clock-insertion``, same run
-   * - port skew in a partition or at the top's ports
+     - 84.1
+     - release run, ``make clock-insertion``
+   * - port skew in a partition
      - 47
-     - meter passes, lookup 62, top 70.5
-     - sign-off runs of the partitions (run record partition-signoff) and of
-       the top (run record top-route), as listed in ``signoff/pending``
+     - meter 14.3, lookup 35.8, the top's ports pass
+     - release run, sign-off of each level
 
-In the routed top the partitions' flops were clocked at 545 to 666 ps at SS, 70
-to 170 ps later than the clock tree stage estimated, because the routed clock nets
-detoured round the congestion of that floorplan (run record top-route). The
-H-tree's long nets were on M6 and M7 (``make top-htree-layers``, 57 nets, at most
-2.5 um of pin access off those layers). ``make clock-insertion`` now reports the
-divider's registers on a separate row, outside the skew of ``clk``.
+The taps spread over 24.8 ps at SS and 70.4 ps at FF in the tap report. The
+routed clock reaches the partitions' flops later than the tap report's
+placement estimate, and ``make clock-insertion`` measures it on the extracted
+levels. It reports the divider's registers on a separate row, outside the skew
+of ``clk``.
 
 Resets
 ======
@@ -542,7 +535,7 @@ by a BUFx4_ASAP7_75t_R and outputs load 5 fF.
      - 450 / -40
      - 4,000 / 0
 
-The slack of the last runs, all estimates because they touch the SRAMs'
+The slack of the release run, all estimates because it touches the SRAMs'
 typical-only models, is given below.
 
 .. list-table::
@@ -554,17 +547,18 @@ typical-only models, is given below.
      - Run
    * - ``mtr_meter``, worst setup and hold, routed
      - +21.9 and +9.4
-     - run record partition-closure
+     - release run, sign-off of ``mtr_meter``
    * - ``mtr_lookup``, worst setup and hold, routed
      - +62.4 and +7.3
-     - run record partition-closure
-   * - ``mtr_top``, setup at SS, hold at TT and FF, routed
-     - -50.7, -21.2 and -36.6
-     - run record top-floorplan-west (``make top-final``, commit 71fac3c's flow)
+     - release run, sign-off of ``mtr_lookup``
+   * - ``mtr_top``, setup at SS, hold at SS, TT and FF, routed
+     - -108.1, -25.6, -42.0 and -54.8
+     - release run, sign-off of ``mtr_top``
    * - flat timing across the levels, 5% OCV
-     - 25 misses at SS and 32 at FF, lookup inputs -720.7 setup, lookup outputs
-       -107.9 hold at SS and -70.0 at FF, meters -55.4 setup and -20.7 hold
-     - ``make flat-timing`` on the same sign-off outputs (run record top-route)
+     - every boundary path meets setup and hold at SS; at FF ``u_meter3``'s
+       outputs miss hold by 2.9. Budget misses: 10 pins at SS (``lk_in_kind``
+       and the meters' ``rst_n`` late), 45 outputs early at FF
+     - release run, ``make flat-timing``
 
 Supply
 ======
@@ -606,7 +600,7 @@ under it.
 ``make top-bumps`` writes the IR-drop sources of the top's sign-off
 configuration (``signoff/mtr_top.bumps.toml``) from the built grid, three points
 on every M9 strap under a pad, 189 for VDD and 171 for VSS. The file in the
-repository was written from the grid of the release. If the DPU's bump map lands
+repository was written from the released grid. If the DPU's bump map lands
 on a copy at other positions, the sources must be written for those positions
 and the IR drop measured again.
 
@@ -629,27 +623,28 @@ Targets (1.8 mW per 256x64, 3.0 mW per 256x128, 1.2 mW per 256x32 and 0.5 mW per
      - 2%
      - 14 mV
      - none
-     - VDD 6.1%, VSS 12.4%
-     - run record top-floorplan-west
+     - VDD 5.64%, VSS 6.66%
+     - release run
    * - ``mtr_lookup``
      - 1%
      - 7 mV
      - 18.3 mW
-     - passes
-     - run record partition-closure
+     - 0.86%
+     - release run
    * - ``mtr_meter`` (each)
      - 1%
      - 7 mV
      - 7.2 mW
-     - passes
-     - run record partition-closure
+     - 0.55%
+     - release run
 
-The top's routing markers include shorts to VDD and VSS, so the grid that was
-extracted is not the one drawn. The sign-off runs report a typical power of
-24.1 mW for ``mtr_meter`` and 56.3 mW for ``mtr_lookup`` (run record
-partition-closure) and 158.4 mW for ``mtr_top`` with its five partitions
-(run record top-floorplan-west). All three rest on the SRAMs' typical-only
-models and are estimates.
+Both top rails reach their worst drop at ``u_lookup``, because sign-off feeds
+each partition's current at the centre lines of its M5 pins, and about 25 mV of
+the drop lies on the lookup's own 0.12 um M5 pins (run record top-repair-ir).
+The sign-off runs report a typical power of 24.1 mW for ``mtr_meter``, 56.3 mW
+for ``mtr_lookup`` and 158.4 mW for ``mtr_top`` with its five partitions
+(release run). All three rest on the SRAMs' typical-only models and are
+estimates.
 
 Scan
 ====
@@ -718,7 +713,7 @@ chains are ordered again by clock leaf after its clock tree, so the order of
 the flops depends on the layout and is held only in the hand-off netlists.
 ``make scan-shift`` flushes a walking one and 72 pseudo-random bits through each
 chain. It passes on all 12 chains of the routed top, with the partitions' chains
-shifted through the top's ports (run record top-floorplan-west).
+shifted through the top's ports (release run, ``make scan-shift``).
 
 Hand-off views
 ==============
@@ -806,11 +801,14 @@ The following figures rest on estimates.
 
 The following items are open.
 
-* Both partitions are signed off (SIGNOFF PASS, run record
-  partition-closure). The top is not, and each of its misses stands in
-  ``signoff/pending`` with its figure and cause.
-* Figures above that name a run on the previous floorplan (399.6 x 149.04 um)
-  are from that floorplan. The README's targets table gives the figures of the
-  last run on this floorplan.
+* Both partitions are signed off (SIGNOFF PASS in the release run). The top
+  is not. Its setup and hold after routing, slew, clock-pin slew, IR drop and
+  DRC are open, and each miss stands in ``signoff/pending`` with its figure and
+  cause. Across the levels, the clock's insertion (611.8 ps at SS) and skew
+  (198.0 ps) exceed their limits, some partition pins miss their port budgets,
+  and one H-tree net leaves M6 and M7 near the root.
+* The top's repair after routing (``make top-eco``) is not part of the
+  released flow, so the top's timing is that of the routed database without
+  repair.
 * Capture is not simulated, and no pattern has been generated by ATPG. The
   shift simulation is two-state and zero-delay.

@@ -1921,7 +1921,8 @@ fed along M1 and M2 from the channels, and the drop at the spine's east end was
 87 mV (12.4%). On a copy of the routed top, the reaching straps and the denser
 M9 took the worst drop to 5.6% on VDD and 6.7% on VSS, both at ``u_lookup``,
 where the sign-off feeds each partition's current at the centre line of its M5
-pins. A wider M8 adds stacks and with them M6 and M7 shapes over the
+pins, and the release run measured the same, 5.64% and 6.66% (run record
+release-1.0). The limit is 2%, so the top's IR drop is open. A wider M8 adds stacks and with them M6 and M7 shapes over the
 partitions, so M8 keeps its width. About 25 mV of the 39.5 mV at ``u_lookup``
 lies on the partition's own 0.12 um M5 pins between the top's stacks and that
 centre line (run record top-repair-ir).
@@ -2208,6 +2209,12 @@ partitions' own 300 ps input budget on the same pins added up to more than the
 period, so the flat run missed setup at every partition's ``scan_in`` (by
 121.9 ps at ``u_lookup``, run record top-floorplan-west), while every
 functional path met it.
+
+The exception makes sign-off's crossings check read the ten ``scan_in`` ports
+into the partitions as asynchronous inputs in functional mode, and the release
+run failed that check on them. The top's sign-off configuration lists them
+since as a crossing of scheme ``other`` in functional mode, with this proof as
+its reason, which sign-off prints as not verified (run record release-1.0).
 
 The flow itself leaves hold between ``clk`` and ``axi_clk`` out of the repairs
 that load both corners, and repairs it in a session of each corner (see

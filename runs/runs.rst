@@ -174,6 +174,33 @@ area with utilization over the rows left after macros and halos.
      - 112
      - 1,810
      - 4,241.4 um2, 55.9%
+   * - release-1.0
+     - mtr_meter
+     - sign-off
+     - +21.9
+     - 0
+     - +25.4 / +9.4
+     - 0
+     - 0
+     - 3,194.4 um2, 60.0%
+   * - release-1.0
+     - mtr_lookup
+     - sign-off
+     - +62.4
+     - 0
+     - +21.8 / +7.3
+     - 0
+     - 0
+     - 1,502.0 um2, 25.9%
+   * - release-1.0
+     - mtr_top
+     - detailed route (15 iterations), GDS, sign-off
+     - -108.1
+     - 61 endpoints
+     - -25.6 / -54.8
+     - 0
+     - 0
+     - 4,254.0 um2, 56.1% of the top's rows
 
 Hold in the placement rows is before any hold repair, where the partitions'
 misses come from their -40 ps minimum input delay with ideal clocks. Rows from

@@ -38,7 +38,7 @@ stopped after nine minutes to free the machine for the release build. The
 flow now stops after 16 iterations (about 57 minutes at 8 threads) and leaves
 the markers to sign-off, so the top's routing stays open until the repair
 stage's rounds clear them. On the new global route of the release build the
-same 16 iterations reached zero markers (run record release-1.0).
+detailed routing reached zero markers in its 15th iteration (run record release-1.0).
 
 Repair after routing
 --------------------

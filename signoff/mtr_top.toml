@@ -54,6 +54,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports with outputs tied low"
 
+# Scan inputs into the partitions in functional mode. The functional constraints
+# take their setup paths out (specification, section Timing constraints), so the
+# crossings check reads them as asynchronous; they reach only scan flops' SI pins,
+# whose muxes scan_en = 0 closes (make scan-in-proof), and shift mode times them.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lookup.scan_in", "u_meter*.scan_in"]
+modes = ["func"]
+reason = "scan data, read only through the SI pins of scan flops while scan_en is 0; timed in shift mode"
+
 # Hardened partitions; their views come from each partition's own flow
 [[macro]]
 name = "mtr_lookup"

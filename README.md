@@ -9,74 +9,96 @@ timed at SS) as a top, one lookup partition and four placements of a meter
 partition, with 27 SRAMs. An AXI4-Lite port on the divided clock loads the
 tables and reads meter state.
 
-![Placed top level: west strip, lookup partition, four meter partitions and the spine](runs/mtr_top-placed.png)
+![Routed top level: the lookup partition at the west, four meter partitions and the spine between them](runs/mtr_top-routed.png)
 
-The placed top (grey blocks are the partitions): the west strip at the left
-edge, the lookup partition, the west channel with the operation registers and
-the AXI slave in front of the lookup's east edge, and the spine between the two
-rows of meter partitions with the dispatch FIFO and the reorder buffer.
+The routed top, with the partitions drawn as grey blocks: the west strip at the
+left edge, the lookup partition, the west channel with the operation registers
+and the AXI slave in front of the lookup's east edge, and the spine between the
+two rows of meter partitions with the dispatch FIFO and the reorder buffer. The
+coloured lines are the top's own routing on M3 to M7.
+
+## Release 1.0
+
+Release 1.0 is commit 2e858c4 (tag `v1.0`). Commits after it add records,
+documents, the mutant proof, a testbench comment, the pending list of the
+release run and one crossing entry of the top's sign-off configuration. The
+RTL, constraints and flow are those of the release. `make signoff` was run
+once on a clean clone of that commit (run record release-1.0):
+
+| level or script | result |
+|---|---|
+| `mtr_meter` | built in 165.9 min (side by side with the lookup), SIGNOFF PASS in 24.5 min |
+| `mtr_lookup` | built in 165.9 min, SIGNOFF PASS in 18.1 min |
+| `mtr_top` | built in 120.2 min, SIGNOFF FAIL in 50.8 min (failed: crossings, routing, lvs; open: ir, drc, slack, clocks, electrical) |
+| scan-shift, scan-in-proof, reset-sim, targets of each level | PASS |
+| flat-timing | FAIL, 10 failures at SS and 19 at FF |
+| clock-insertion | FAIL, `clk` insertion 611.8 ps and skew 198.0 ps at SS, hold into the divider |
+| htree-layers | FAIL, `clk_root` with 51.5 um off M6 and M7 |
+| whole run | FAIL, 4 of 13 rows, 401.4 min |
+
+The top's routing and LVS are clean in this run, but their rows were still in
+the pending list of the release commit, and sign-off fails a pending row under
+which nothing fails. The crossings failure is the setup exception on `scan_in`,
+which the crossings check reads as asynchronous inputs; the sign-off
+configuration lists that crossing since, and `signoff run --only crossings` on
+the release build then passes.
+
+The design is not signed off. Both partitions give SIGNOFF PASS; the top does
+not, and each of its misses stands in `signoff/pending` with its figure and
+cause. The hand-off views are built with `make handoff HANDOFF_DRAFT=1`, which
+marks the top DRAFT in the manifest.
 
 ## Status
 
-Both partitions are signed off: `signoff run` gives SIGNOFF PASS for
-`mtr_meter` and `mtr_lookup` on the partitions rebuilt with the repair stage
-after routing (runs/partition-closure.rst). The top is not signed off. Its west
-end was given a new floorplan (runs/top-floorplan-west.rst): the lookup's
-operation inputs moved to its east edge, the spine grew to 17.28 um inside the
-outline goal, `rst_n` moved over the west strip, and the flow repairs after
-global routing. Global routing then left 112 overflow instead of 18,207, and
-the routed top's figures are in the table below. Every miss is a row of
-signoff/pending with its figure and cause.
-
-The RTL is frozen. The last change held the walker's visits until the
-partitions leave reset, after `test=window_credit` reported "miss 17 of the
-burst took 30 cycles, not 25, with 18 window credits" (Egersund-MTR design
-review, row P22). From here an RTL change needs a reason from a report, a review
-or a failing test. The outline at freeze was 399.6 x 149.04 um; the top's
-limits hold it to at most 61,000 um2 since, and it is now:
+The RTL is frozen. The top's floorplan was redesigned at its west end (run
+record top-floorplan-west), and in the release build its global route has no
+overflow and its detailed routing converges to zero markers, so the top's
+routing and LVS pass. What is open at the top is timing after routing (the
+repair stage `make top-eco` exists but does not feed the fill stage yet), the
+static IR drop, the clock's insertion and skew across the levels, and the
+checks listed below.
 
 | level | outline (um) | standard-cell utilization |
 |---|---|---|
-| `mtr_meter` | 139.5 x 67.5 | 53.8% placed, 60.0% routed |
-| `mtr_lookup` | 97.5 x 149.04 | 22.0% placed, 25.9% routed (bounded by its 11 macros) |
-| `mtr_top` | 399.6 x 152.28 (60,851 um2) | 55.9% of the top's rows, routed |
+| `mtr_meter` | 139.5 x 67.5 | 60.0% routed |
+| `mtr_lookup` | 97.5 x 149.04 | 25.9% routed (bounded by its 11 macros) |
+| `mtr_top` | 399.6 x 152.28 (60,851 um2, goal at most 61,000) | 56.1% of the top's rows, routed |
+
+Utilization is `make targets`' figure: standard-cell area over the level's rows.
 
 ## Targets and measured results
 
-Partition figures come from `signoff run signoff/mtr_meter.toml --record` and
-`signoff run signoff/mtr_lookup.toml --record` on `make meter-final` and `make
-lookup-final` (commit ea08573's partition flow), and from `make targets` on their
-final databases. Top figures come from `signoff run signoff/mtr_top.toml
---record` on the top built by commit 71fac3c's flow (`make top-final`), and
-cross-level figures from `make flat-timing` and `make clock-insertion` on the
-three sign-off runs' outputs. The SRAMs have a typical view only, so every slack
-that touches them is an estimate.
+Every figure below comes from the release run (run record release-1.0) on
+commit 2e858c4: `signoff run` on each level, and `make flat-timing`, `make
+clock-insertion`, `make targets` and the other scripts of `make signoff` on the
+same build. The SRAMs have a typical view only, so every slack that touches
+them is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Throughput, random meters, a fifth on eight hot meters | at least 0.9 per cycle | 0.999 | bench `test=workload` |
-| Latency, acceptance to `verdict_valid`, idle block | at most 30 cycles | 25 | bench `test=workload` |
-| Sign-off verdict | SIGNOFF PASS | meter PASS, lookup PASS, top FAIL (open: routing, ir, drc, lvs, slack, clocks, electrical) | sign-off runs |
-| Setup, routed, worst mode and corner | 0 ps | meter +21.9, lookup +62.4, top -50.7 ps | sign-off runs |
-| Hold, routed | 0 ps | meter +9.4, lookup +7.3, top -21.2 ps (TT), -36.6 ps (FF) | sign-off runs |
-| Port skew in a partition | at most 47 ps | meter and lookup pass; top port skew passes, clock-pin slew 73.1 ps at TT on 12 pins (at most 60) | sign-off runs |
-| DRC, LVS, routing | clean | clean at both partitions; top 1,810 router markers in the spine, LVS traced with 155 shorts, 12 DRC rules beyond a stock block's | sign-off runs |
-| Static IR drop | 1% per partition, 2% top | both partitions pass; top VDD 6.1%, VSS 12.4% (with routing shorts to both rails) | sign-off runs |
-| Outline of the top | at most 61,000 um2 | 60,851 um2 | floorplan |
-| Cells, `mtr_meter` (`WINDOW_DEPTH` 18) | estimate 20,000, ceiling 40,000 | 20,151 at synthesis | sign-off run |
-| Cells, `mtr_lookup` | estimate 19,000, ceiling 38,000 | 6,607 at synthesis | sign-off run |
-| Cells, `mtr_top` | estimate 13,000, ceiling 26,000 | 18,547 at synthesis | sign-off run |
-| Partition utilization | start at 54% | meter 53.8% placed, 60.0% routed; lookup 25.9% routed | `make targets`, runs/meter-outline.rst |
+| Throughput, random meters, a fifth on eight hot meters | at least 0.9 per cycle | 0.999 | bench `test=workload`, sign-off runs |
+| Latency, acceptance to `verdict_valid`, idle block | at most 30 cycles | 25 | bench `test=workload`, sign-off runs |
+| Sign-off verdict | SIGNOFF PASS | meter PASS, lookup PASS, top FAIL | sign-off runs |
+| Setup, routed, worst mode and corner | 0 ps | meter +21.9, lookup +62.4, top -108.1 ps (SS) | sign-off runs |
+| Hold, routed | 0 ps | meter +9.4, lookup +7.3, top -25.6 (SS), -42.0 (TT), -54.8 ps (FF) | sign-off runs |
+| Slew | 320 ps | partitions pass; top 124 pins over at SS, worst 495.3 ps | sign-off runs |
+| Port skew in a partition | at most 47 ps | meter 14.3, lookup 35.8 ps; top passes, clock-pin slew 62.3 ps at TT on 2 pins (at most 60) | sign-off runs |
+| DRC, LVS, routing | clean | clean at both partitions; top routing and LVS clean, DRC open on two rules of the grid's via stacks (M6.W.2 446, V7.M7.EN.1 32) | sign-off runs |
+| Static IR drop | 1% per partition, 2% top | meter 0.55%, lookup 0.86%; top VDD 5.64%, VSS 6.66% | sign-off runs |
+| Outline of the top | at most 61,000 um2 | 60,851 um2 | sign-off run |
+| Cells at synthesis | meter 20,000 (ceiling 40,000), lookup 19,000 (38,000), top 13,000 (26,000) | meter 20,151, lookup 6,607, top 18,542 | sign-off runs |
+| Partition utilization | start at 54% | meter 60.0%, lookup 25.9% routed | `make targets` |
 | Plain channels between partitions | at most 12 um | 11.904 um west, 5.130 um central | `make targets LEVEL=mtr_top` |
-| SLVT share of cells | at most 35% | meter 16.1%, lookup 11.3%, top 12.7% | `make targets` |
-| Hold cells, share of cell area | under 10% | meter 6.26%, lookup 9.22%, top 4.24% | `make targets` |
-| Mutants caught | 85% at the partition | meter 30 of 30 of the draw; lookup and top pass | sign-off runs |
-| Coverage, lines and branches | at least 90% | passes at every level (in CI) | sign-off runs |
-| Insertion delay | at most 595 ps, 714 ps through the divider | `clk` 626.4 ps at a lookup SRAM (flops 595.5 ps), `axi_clk` 566.0 ps at SS | `make clock-insertion` |
-| Skew across both levels | at most 100 ps | `clk` 192.2 ps at SS, 148.2 ps at FF (5% OCV included; divider register on its own row); `axi_clk` 95.0 ps | `make clock-insertion` |
-| Flat timing, 5% OCV | closed | 9 misses at SS, 19 at FF: every partition's `scan_in` in func mode (lookup -121.9 ps; the top's locked port budget and the partitions' overlap), meter outputs hold -5.5 ps at FF; without the scan pins every boundary meets setup | `make flat-timing` |
-| Scan shift through every chain | every chain returns its pattern | all 12 chains of the routed top with both partitions in place, and both partitions alone (4 chains) | `make scan-shift` |
-| Four-state reset simulation | no control output unknown | passes | `make reset-sim` (in CI) |
+| SLVT share of cells | at most 35% | meter 16.1%, lookup 11.3%, top 12.3% | `make targets` |
+| Hold cells, share of cell area | under 10% | meter 6.26%, lookup 9.22%, top 4.83% | `make targets` |
+| Mutants caught | 85% at the partition | meter 100%, lookup 90% of the draw; top 96.7% (29 of 30), control 95% | sign-off runs |
+| Coverage, lines and branches | at least 90% | 100% and 100% at both partitions; top 100% and 100% | sign-off runs |
+| Insertion delay | at most 595 ps, 714 ps through the divider | `clk` 611.8 ps at a lookup SRAM (flops: top 608.9, lookup 581.0 ps), `axi_clk` 532.0 ps at SS | `make clock-insertion` |
+| Skew across both levels | at most 100 ps | `clk` 198.0 ps at SS, 154.5 ps at FF (5% OCV included; divider register on its own row at 98.4 ps, hold into the divider -4.3 and -12.3 ps); `axi_clk` 84.1 ps | `make clock-insertion` |
+| Flat timing, 5% OCV | closed | every boundary path meets setup and hold at SS; at FF `u_meter3`'s outputs miss hold by 2.9 ps; 10 budget misses at SS (`lk_in_kind`, the meters' `rst_n` late) and 45 early outputs at FF | `make flat-timing` |
+| H-tree on M6 and M7 | no trunk off them | `clk_root` 51.5 um on M2 to M5 (5.0 allowed) | `make top-htree-layers` |
+| Scan shift through every chain | every chain returns its pattern | all 12 chains of the routed top with both partitions in place, and both partitions alone | `make scan-shift` |
+| Four-state reset simulation | no control output unknown | passes | `make reset-sim` |
 
 ## Layout
 
@@ -108,9 +130,11 @@ that touches them is an estimate.
 
 The test command is `make check`. It runs the model's unit tests, the
 testbench on the RTL and the model cross-check of every run's trace, the
-sign-off tool's function checks, the flow of `mtr_meter` through global
+four-state reset simulation, the scan-in proof's and the mutant proof's cases,
+the sign-off tool's function checks, the flow of `mtr_meter` through global
 placement, the flow's bad-input checks, the sign-off tool's early checks on
-every level and the floorplan check. `.ci/run` installs what it needs and calls
+every level, the floorplan check, and the failing cases of the targets, H-tree
+layer and sign-off summary scripts. `.ci/run` installs what it needs and calls
 it.
 
 | command | what it does |
@@ -124,14 +148,19 @@ it.
 | `make top-final` | the top to GDS, with the partitions' layouts merged and each copy's box checked |
 | `make top-eco` | the top's repair after routing, in a session of each corner (not yet feeding the fill stage) |
 | `make scan-in-proof` | proves on the routed netlists that every `scan_in` reaches only SI pins, which the functional constraints' exception needs |
-| `make signoff` | every level rebuilt and signed off, and the project's scripts, with one summary (about four hours) |
-| `make handoff` | the hand-off views of every level with a manifest (`HANDOFF_DRAFT=1` ships them with the misses listed) |
+| `make mutant-proof` | proves the window entry's surviving reset mutant equivalent (`make mutant-proof-fail` shows it failing where it must) |
+| `make signoff` | every level rebuilt and signed off, and the project's scripts, with one summary |
+| `make handoff` | the hand-off views of every level with a manifest (`HANDOFF_DRAFT=1` ships them with the misses listed); `make handoff-fail` shows it failing |
 | `make track-budget` | nets across each region of the placed top against its tracks at 70% |
 | `make top-bumps` | the IR-drop sources of the top's sign-off configuration, from its grid |
 | `make top-htree-layers` | the routed H-tree's wire on each layer, failing on a trunk off M6 and M7 |
 | `make targets LEVEL=...` | hold-cell share, SLVT share, utilization and channel widths of a database |
 | `make flat-timing`, `make clock-insertion` | setup, hold and clock insertion across the levels, on the sign-off runs' netlists and parasitics |
 | `make reset-sim` | the four-state reset simulation in Icarus |
+| `make gds-fail`, `make targets-fail-top`, `make track-budget-fail` | the GDS merge check, the top's targets and the track budget failing on bad inputs (need the built top) |
+
+`designs/*.json` are generated by `scripts/write_designs.py` from the RTL list
+and kept in the repository for the sign-off tool.
 
 ## Tools
 
@@ -139,11 +168,12 @@ it.
 |---|---|
 | `signoff` (the machine's sign-off command) | every sign-off check; only SIGNOFF PASS signs the design off |
 | Yosys with `read_slang` | synthesis |
-| OpenROAD | floorplan to placement |
+| OpenROAD | floorplan, clock tree, routing, repair, fill, extraction and the views |
 | Verilator | the testbench |
 | KLayout (Python module) | GDS streaming and layout pictures |
 | Icarus Verilog 13 | the four-state reset simulation |
-| OpenSTA (`sta`) | flat timing across the levels |
+| OpenSTA (`sta`) | flat timing across the levels and the flat netlist check |
+| SBY with Yices | the mutant proof |
 | Python 3.11, pytest | reference model and project checks |
 | rumur | the Murphi models (`make model`) |
 | the ASAP7 kit in `$FLOW_HOME/platforms/asap7` | cells, SRAM views, technology |
