@@ -10,7 +10,7 @@ FLOW_KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLOW_KIT_SOURCES := $(sort $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(FLOW_KIT_NLDM)/asap7sc7p5t_$(group)_*VT_[SFT][SFT]_nldm_*.lib*)))
 FLOW_COMMON := flow/common/setup.tcl flow/common/kit.tcl
 
-.PHONY: FORCE partitions-place partitions-gpl flow-check
+.PHONY: FORCE flow-check
 FORCE:
 
 # Run a stage when the content of its inputs differs from the stamp's record
@@ -146,9 +146,6 @@ $(eval $(call flow_level,mtr_meter,meter))
 FLOW_THREADS := $(or $(FLOW_LOOKUP_THREADS),4)
 $(eval $(call flow_level,mtr_lookup,lookup))
 FLOW_THREADS := 4
-
-partitions-gpl: meter-gpl lookup-gpl
-partitions-place: meter-place lookup-place
 
 # Show that the flow stops on each kind of bad input
 # $(call flow_fails,case,stage,checkpoint,sdc,override,message)

@@ -21,7 +21,7 @@ TOP_ENV = FLOW_ROOT=$(CURDIR) FLOW_LEVEL=mtr_top FLOW_BUILD=$(TOP_BUILD) FLOW_KI
 
 # Stamp a stage's inputs by content: the stamp is rewritten, and the stage
 # redone, only when a hash of its files or settings changes
-top_stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
+top_stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)' && echo 'threads $(TOP_THREADS)'; } > $@.new && \
   if cmp -s $@.new $@; then rm $@.new; echo "top: inputs of $(basename $(@F)) unchanged"; \
   else mv $@.new $@; echo "top: inputs of $(basename $(@F)) changed"; fi
 
@@ -159,9 +159,8 @@ top-droute: $(TOP_BUILD)/11_route.odb
 
 # Repair after detailed routing: setup and slew at SS on the extracted wires, hold
 # in a session of each corner with the clock drivers of slow clock pins sized up
-# at TT, then the changed nets routed again. It does not feed the fill stage yet:
-# its detailed routing stalled at thousands of markers on the top (run record
-# top-eco-grid).
+# at TT, then the whole design routed again, globally and in detail. The repaired
+# database feeds the fill stage.
 top_eco = $(call top_run,openroad -no_init -exit $(TOP_FLOW)/eco.tcl,TOP_ECO_STEP=$(1) TOP_ECO_IN=$(2) TOP_ECO_OUT=$(3) $(4),$(3))
 
 $(TOP_BUILD)/11_eco.stamp: $(TOP_BUILD)/11_route.odb top-always
@@ -180,8 +179,19 @@ $(TOP_BUILD)/11_eco.odb: $(TOP_BUILD)/11_eco.stamp
 .PHONY: top-eco
 top-eco: $(TOP_BUILD)/11_eco.odb
 
+# The markers that the repaired top's routing left, routed again
+$(TOP_BUILD)/11_fix.stamp: $(TOP_BUILD)/11_eco.odb top-always
+	@$(call top_stamp,$< $(@D)/reports/eco_drc.rpt $(TOP_FLOW)/fix.tcl flow/common/repair.tcl $(TOP_COMMON))
+
+$(TOP_BUILD)/11_fix.odb: $(TOP_BUILD)/11_fix.stamp
+	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/fix.tcl)
+	@cat $(@D)/reports/11_fix.rpt
+
+.PHONY: top-fix
+top-fix: $(TOP_BUILD)/11_fix.odb
+
 # Fill, final checkpoint, netlist and parasitics
-$(TOP_BUILD)/12_final.stamp: $(TOP_BUILD)/11_route.odb top-always
+$(TOP_BUILD)/12_final.stamp: $(TOP_BUILD)/11_fix.odb top-always
 	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_VIEWS))
 
 $(TOP_BUILD)/12_final.odb: $(TOP_BUILD)/12_final.stamp

@@ -6,12 +6,13 @@ top_open 10_groute
 set reports $build/reports
 file mkdir $reports
 
-# Read the overflow that global routing left, and stop the router after 16
-# iterations. On the spine's overflow of 112 the markers went from 28,959 after
-# the first iteration to 37 after the 16th, about two minutes each from the
-# fifth on. The 17th, whose rip-up reaches further, took nine minutes to get
-# through 60% of the die (19 markers), so the later ones are left out to bound
-# the run (run record top-repair-ir).
+# Start only on a global route without overflow, and stop the router after 16
+# iterations. On an earlier floorplan's overflow of 112 in the spine the markers
+# went from 28,959 after the first iteration to 37 after the 16th, about two
+# minutes each from the fifth on. The 17th, whose rip-up reaches further, took
+# nine minutes to get through 60% of the die (19 markers), so the later ones are
+# left out to bound the run (run record top-repair-ir). Markers left after the
+# 16th go to the repair stage, whose routing repairs them.
 if {![file exists $reports/10_groute_overflow.rpt]} {
   flow_fail "no overflow report from global routing"
 }
@@ -21,7 +22,9 @@ close $report
 if {![string is integer -strict $overflow]} {
   flow_fail "unreadable overflow report from global routing: '$overflow'"
 }
-puts "Detailed routing: global routing left $overflow overflow"
+if {$overflow > 0} {
+  flow_fail "global routing left $overflow overflow; detailed routing starts only without any"
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build/logs/maze.log \
   -drc_report_iter_step 5 -droute_end_iter 15 -verbose 1

@@ -3,37 +3,18 @@
 source $::env(FLOW_ROOT)/flow/mtr_top/setup.tcl
 source $::env(FLOW_ROOT)/flow/common/repair.tcl
 
-# Signal nets of the cells that abut the given cells in their rows; clock nets
-# keep their wires. When the router rips up a kept net, it can stop with DRT-1231
-# (no access point) on a pin that no repair touched, as on the dispatch FIFO's scan
-# enables; the wires of that cell's nets and of its neighbours' then come off.
-proc top_eco_neighbour_nets {names} {
-  set block [ord::get_db_block]
-  set gap [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
-  set rows [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  set nets {}
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} continue
-    foreach entry [dict get $rows [$box yMin]] {
-      lassign $entry x0 x1 other
-      if {$other eq $inst || $x1 < [$box xMin] - $gap || $x0 > [$box xMax] + $gap} continue
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-          lappend nets [$net getName]
-        }
-      }
+# Sum the overflow in a congestion report; the router writes one only when a gcell
+# overflows, so a route without one has none
+proc top_eco_overflow {file} {
+  set overflow 0
+  if {[file exists $file]} {
+    set report [open $file]
+    foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $report]] {
+      incr overflow $count
     }
+    close $report
   }
-  return [lsort -unique $nets]
+  return $overflow
 }
 
 # Size up, one drive step a pass and for up to three passes, the driver of each
@@ -80,59 +61,29 @@ proc top_eco_clock_slew {limit_ps} {
   return $resized
 }
 
-# Detailed routing of the changed nets in rounds of up to 15 iterations, as many as
-# the top's own detailed routing took to converge. A stop on a pin without an access
-# point (DRT-1231) takes the wires off the nets of that cell and its neighbours, and
-# again off the changed nets, since the stopped round leaves its first iteration's
-# wires with their markers, and starts again, up to four times; markers left after a round take the wires off the
-# nets that they name, up to three times. The router's own error message carries
-# only the code, so the pin is read from the round's log. Returns the markers left
-# and the number of rounds stopped on access.
-proc top_eco_route {touched} {
+# Detailed routing of the whole design, for up to 21 iterations: the routing
+# stage's 16, which its route of the same floorplan needed to converge, and five
+# more for the cells that the repair added. The router stops at the first
+# iteration without markers. A stop on a pin without an access point (DRT-1231)
+# fails the stage with the pin, which the router's own error message leaves out.
+# Returns the markers left.
+proc top_eco_route {} {
   global build reports
-  set block [ord::get_db_block]
   set drc_report $reports/eco_drc.rpt
-  set markers 0
-  set access_rounds 0
-  set marker_rounds 0
-  while {1} {
-    file delete $drc_report
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -output_maze $build/logs/eco_maze.log \
-      -drc_report_iter_step 10 -droute_end_iter 15 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {$failed} {
-      incr access_rounds
-      if {![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
-        flow_fail "detailed routing of the repaired nets stopped: $message"
-      }
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$inst eq "NULL" || $access_rounds > 4} {
-        flow_fail "detailed routing stopped on $inst_name/$pin_name (DRT-1231), round $access_rounds"
-      }
-      set nets [top_eco_neighbour_nets [list [$inst getName]]]
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-          lappend nets [[$iterm getNet] getName]
-        }
-      }
-      set cleared [repair_destroy_wires [lsort -unique [concat $nets $touched]]]
-      puts "Detailed routing: no access to $inst_name/$pin_name, wires of $cleared nets of the\
-        cell, its neighbours and the changed nets removed"
-      continue
+  file delete $drc_report
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -output_maze $build/logs/eco_maze.log \
+    -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    if {[regexp {Pin (\S+) does not have access point} $log -> pin]} {
+      flow_fail "detailed routing of the repaired top stopped: no access point on $pin (DRT-1231)"
     }
-    lassign [repair_markers $drc_report] markers marked
-    puts "Detailed routing: $markers markers left"
-    if {!$markers || $marker_rounds == 3} break
-    incr marker_rounds
-    set cleared [repair_destroy_wires $marked]
-    puts "Detailed routing: wires of $cleared marked nets removed"
-    if {!$cleared} break
+    flow_fail "detailed routing of the repaired top stopped: $message"
   }
-  return [list $markers $access_rounds]
+  lassign [repair_markers $drc_report] markers marked
+  puts "Detailed routing: $markers markers left"
+  return $markers
 }
 set ::clock_tree_built 1
 set started [clock seconds]
@@ -140,7 +91,6 @@ set step $::env(TOP_ECO_STEP)
 set stage_in $::env(TOP_ECO_IN)
 set stage_out $::env(TOP_ECO_OUT)
 set reports $build/reports
-set touched_file $reports/11_eco_touched.txt
 file mkdir $reports $build/logs
 if {![file exists $build/11_route.spef]} {
   flow_fail "no parasitics of the routed database $build/11_route.spef"
@@ -220,30 +170,35 @@ if {$step in {repair hold clock}} {
     lappend lines "cells_${kind}_$stage_out [llength [dict get $changes $kind]]"
   }
   lappend lines "cells_removed_$stage_out [dict get $changes removed]"
-
-  # Append the nets whose pins changed, for the routing step
-  set out [open $touched_file [expr {$step eq "repair" ? "w" : "a"}]]
-  puts $out [join [dict get $changes touched] \n]
-  close $out
 }
 
-# Route the nets that the repair steps changed. Their wires come off, and global
-# routing of the whole design gives every net new guides: the incremental router
-# marks only nets made in its own session, so the new nets of the earlier steps
-# would get none. Detailed routing keeps the wires of the other nets.
+# Route the repaired placement again from the start: every signal net loses its
+# wires, global routing gives every net new guides, and detailed routing runs as
+# in the routing stage. Routing only the changed nets among the kept wires did not
+# converge at the top in three runs: the router keeps those wires through its
+# first three iterations, then stalled at 4,800 to 7,100 markers (shorts and
+# end-of-line spacing on M2 to M6 between the changed nets and their neighbours),
+# with each further iteration ending in about a minute (run record top-eco-route).
 if {$step eq "route"} {
-  set report [open $touched_file]
-  set touched [lsort -unique [split [string trim [read $report]] \n]]
-  close $report
-  set destroyed [repair_destroy_wires $touched]
-  puts "Routing: wires of $destroyed of [llength $touched] touched nets removed"
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "Routing: wires of $cleared nets removed"
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_global_routing_layer_adjustment $signal_layers $route_adjustment
-  global_route -congestion_report_file $reports/congestion_eco.rpt -allow_congestion \
+  file delete $reports/congestion_eco.rpt
+  global_route -congestion_report_file $reports/congestion_eco.rpt -verbose -allow_congestion \
     -congestion_iterations $route_iterations
-  lassign [top_eco_route $touched] markers access_rounds
-  lappend lines "nets_rerouted $destroyed" "route_access_rounds $access_rounds" \
-    "route_drc_markers $markers"
+  set overflow [top_eco_overflow $reports/congestion_eco.rpt]
+  if {$overflow > 0} {
+    flow_fail "global routing of the repaired top left $overflow overflow"
+  }
+  set markers [top_eco_route]
+  lappend lines "nets_rerouted $cleared" "groute_overflow_eco $overflow" "route_drc_markers $markers"
 }
 
 # Connect supplies while the do-not-touch cells are released, then hold them again
