@@ -159,8 +159,10 @@ top-droute: $(TOP_BUILD)/11_route.odb
 
 # Repair after detailed routing: setup and slew at SS on the extracted wires, hold
 # in a session of each corner with the clock drivers of slow clock pins sized up
-# at TT, then the whole design routed again, globally and in detail. The repaired
-# database feeds the fill stage.
+# at TT, then the whole design routed again, globally and in detail, and the nets
+# of the last markers routed again (top-fix). It does not feed the fill stage: on
+# the routed wires of the new route the repaired top missed hold by up to 110 ps,
+# against 55 ps without the repair (run record top-eco-route).
 top_eco = $(call top_run,openroad -no_init -exit $(TOP_FLOW)/eco.tcl,TOP_ECO_STEP=$(1) TOP_ECO_IN=$(2) TOP_ECO_OUT=$(3) $(4),$(3))
 
 $(TOP_BUILD)/11_eco.stamp: $(TOP_BUILD)/11_route.odb top-always
@@ -191,7 +193,7 @@ $(TOP_BUILD)/11_fix.odb: $(TOP_BUILD)/11_fix.stamp
 top-fix: $(TOP_BUILD)/11_fix.odb
 
 # Fill, final checkpoint, netlist and parasitics
-$(TOP_BUILD)/12_final.stamp: $(TOP_BUILD)/11_fix.odb top-always
+$(TOP_BUILD)/12_final.stamp: $(TOP_BUILD)/11_route.odb top-always
 	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_VIEWS))
 
 $(TOP_BUILD)/12_final.odb: $(TOP_BUILD)/12_final.stamp

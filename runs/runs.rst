@@ -210,6 +210,15 @@ area with utilization over the rows left after macros and halos.
      - 0
      - 10
      - 4,161.7 um2
+   * - top-eco-route (repair, whole top routed again, not kept)
+     - mtr_top
+     - repair after routing, route, route repair, GDS, sign-off
+     - -103.2
+     - 54 endpoints
+     - -109.9 / -98.1
+     - 0
+     - 1
+     - 4,196.5 um2
 
 Hold in the placement rows is before any hold repair, where the partitions'
 misses come from their -40 ps minimum input delay with ideal clocks. Rows from
@@ -246,3 +255,6 @@ Records
 - release-1.0: the ``make signoff`` run of release 1.0 from a clean checkout.
 - top-eco-grid: the grid's via stacks split into single cuts and the top's repair
   after routing in the flow, on a trial build; neither kept.
+- top-eco-route: every level rebuilt, the top's repair after routing feeding the
+  fill stage with the whole design routed again, the route repair stage and the
+  sign-off of each level.

@@ -14,7 +14,7 @@ file mkdir $reports $build/logs
 # nets that the markers name lose their wires and are routed again among the kept
 # wires, in the partitions' rounds of up to 8 iterations, three at most. With only
 # a few nets to route, the router's first iterations, which keep every other net,
-# leave it room around them.
+# leave it room around them. The stage does not feed the fill stage yet.
 set drc_report $reports/eco_drc.rpt
 if {![file exists $drc_report]} {
   flow_fail "no marker report of the repaired top's routing: $drc_report"

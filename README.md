@@ -49,6 +49,17 @@ flow. The split removed both DRC rules of the stacks but left the top's route
 with 10 markers, and the repair's routing did not converge, so neither is in
 the flow; the repair stage's script keeps that session's changes.
 
+A later rebuild of every level from an empty build folder (run record
+top-eco-route) gave both partitions SIGNOFF PASS again with the release's
+figures, and the top's routing stage the release's route. The repair after
+routing now routes the whole repaired top again, which reached one marker
+(M6 spacing to a grid stack) where routing only the changed nets stalled at
+7,000. Signed off, that repaired top gave setup -103.2 ps but hold -109.9 ps
+at SS and -98.1 ps at FF, 56 slew misses at SS (up to 880.7 ps, at hold
+cells) and a `clk` port skew of 92.4 ps, all worse than without the repair, so
+the final stage still reads the routing stage's database and every figure
+below stays the release run's.
+
 The design is not signed off. Both partitions give SIGNOFF PASS; the top does
 not, and each of its misses stands in `signoff/pending` with its figure and
 cause. The hand-off views are built with `make handoff HANDOFF_DRAFT=1`, which
@@ -60,7 +71,7 @@ The RTL is frozen. The top's floorplan was redesigned at its west end (run
 record top-floorplan-west), and in the release build its global route has no
 overflow and its detailed routing converges to zero markers, so the top's
 routing and LVS pass. What is open at the top is timing after routing (the
-repair stage `make top-eco` exists but does not feed the fill stage yet, since its detailed routing stalls; run record top-eco-grid), the
+repair stage `make top-eco` now routes the repaired top to one marker, but its hold on the new route is worse than without it, so it does not feed the fill stage; run record top-eco-route), the
 static IR drop, the clock's insertion and skew across the levels, and the
 checks listed below.
 
@@ -116,6 +127,7 @@ them is an estimate.
 | `mtr_meter` routed | runs/mtr_meter-routed.png |
 | `mtr_lookup` routed | runs/mtr_lookup-routed.png |
 | `mtr_top` routed, as streamed | runs/mtr_top-routed.png (partitions drawn as grey blocks, the top's M3 to M7) |
+| `mtr_top` routed after the repair, as streamed | runs/top-eco-route-routed.png (run record top-eco-route) |
 
 ## Repository
 
@@ -152,7 +164,8 @@ it.
 | `make flow-check` | shows the flow stopping on each kind of bad input |
 | `make meter-final`, `make lookup-final` | a partition through clock tree, routing, repair after routing, fill, GDS and its timing views |
 | `make top-final` | the top to GDS, with the partitions' layouts merged and each copy's box checked |
-| `make top-eco` | the top's repair after routing, in a session of each corner (not yet feeding the fill stage) |
+| `make top-eco` | the top's repair after routing, in a session of each corner, with the whole design routed again afterwards |
+| `make top-fix` | the signal nets named by the last routing markers of the repaired top, routed again (neither stage feeds the fill stage yet) |
 | `make scan-in-proof` | proves on the routed netlists that every `scan_in` reaches only SI pins, which the functional constraints' exception needs |
 | `make mutant-proof` | proves the window entry's surviving reset mutant equivalent (`make mutant-proof-fail` shows it failing where it must) |
 | `make signoff` | every level rebuilt and signed off, and the project's scripts, with one summary |
