@@ -22,7 +22,11 @@ coloured lines are the top's own routing on M3 to M7.
 Release 1.0 is commit 2e858c4 (tag `v1.0`). Commits after it add records,
 documents, the mutant proof, a testbench comment, the pending list of the
 release run and one crossing entry of the top's sign-off configuration. The
-RTL, constraints and flow are those of the release. `make signoff` was run
+RTL and constraints are those of the release. The flow differs only outside the
+path that builds the GDS (the top's repair after routing and route repair
+stages, which do not feed the fill stage) and in two guards: the top's detailed
+routing stops on a global route with overflow, and the top's stages are redone
+when their thread count changes. `make signoff` was run
 once on a clean clone of that commit (run record release-1.0):
 
 | level or script | result |
