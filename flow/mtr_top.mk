@@ -157,26 +157,35 @@ $(TOP_BUILD)/11_route.odb: $(TOP_BUILD)/11_route.stamp
 
 top-droute: $(TOP_BUILD)/11_route.odb
 
-# Repair after detailed routing: setup and slew at SS on the extracted wires, hold
-# in a session of each corner with the clock drivers of slow clock pins sized up
-# at TT, then the whole design routed again, globally and in detail, and the nets
-# of the last markers routed again (top-fix). It does not feed the fill stage: on
-# the routed wires of the new route the repaired top missed hold by up to 110 ps,
-# against 55 ps without the repair (run record top-eco-route).
-top_eco = $(call top_run,openroad -no_init -exit $(TOP_FLOW)/eco.tcl,TOP_ECO_STEP=$(1) TOP_ECO_IN=$(2) TOP_ECO_OUT=$(3) $(4),$(3))
+# Repair after detailed routing, in two rounds. A round extracts a routed
+# database, repairs setup and slew at SS on its wires, sizes the clock drivers of
+# slow clock pins at TT, repairs hold in a session of each corner, and routes the
+# whole design again in detail on the guides, which the edit sessions keep for
+# every net that they leave alone. The second round repairs what the first one's
+# route changed: in the first round's route, the nets that the repair had changed
+# took new guides among the kept ones, and a few of them came out on the lower
+# layers (run record top-eco-guides). The nets of any markers left are routed
+# again in top-fix, which feeds the fill stage.
+top_eco = $(call top_run,openroad -no_init -exit $(TOP_FLOW)/eco.tcl,TOP_ECO_STEP=$(1) TOP_ECO_IN=$(2) TOP_ECO_OUT=$(3) TOP_ECO_ROUTED=$(4) TOP_ECO_REPORT=$(5) $(6),$(3))
+
+# One round: the routed database $(1), the round's name $(2), its result $(3)
+define top_eco_round
+$(call top_run,openroad -no_init -exit $(TOP_FLOW)/extract.tcl,TOP_EXTRACT_STAGE=$(1),$(1)_extract)
+$(call top_eco,repair,$(1),$(2)_repair,$(1),$(2))
+$(call top_eco,clock,$(2)_repair,$(2)_clock,$(1),$(2),FLOW_CORNER=tt)
+$(call top_eco,hold,$(2)_clock,$(2)_ff,$(1),$(2),FLOW_CORNER=ff)
+$(call top_eco,hold,$(2)_ff,$(2)_tt,$(1),$(2),FLOW_CORNER=tt)
+$(call top_eco,hold,$(2)_tt,$(2)_ss,$(1),$(2),FLOW_CORNER=ss)
+$(call top_eco,route,$(2)_ss,$(3),$(1),$(2))
+endef
 
 $(TOP_BUILD)/11_eco.stamp: $(TOP_BUILD)/11_route.odb top-always
 	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl flow/common/repair.tcl $(TOP_COMMON) $(TOP_VIEWS))
 
 $(TOP_BUILD)/11_eco.odb: $(TOP_BUILD)/11_eco.stamp
-	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/extract.tcl,TOP_EXTRACT_STAGE=11_route,11_route_extract)
-	$(call top_eco,repair,11_route,11_eco_repair)
-	$(call top_eco,hold,11_eco_repair,11_eco_ff,FLOW_CORNER=ff)
-	$(call top_eco,clock,11_eco_ff,11_eco_clock,FLOW_CORNER=tt)
-	$(call top_eco,hold,11_eco_clock,11_eco_tt,FLOW_CORNER=tt)
-	$(call top_eco,hold,11_eco_tt,11_eco_ss,FLOW_CORNER=ss)
-	$(call top_eco,route,11_eco_ss,11_eco)
-	@cat $(@D)/reports/11_eco.rpt
+	$(call top_eco_round,11_route,11_eco,11_eco_round1)
+	$(call top_eco_round,11_eco_round1,11_eco2,11_eco)
+	@cat $(@D)/reports/11_eco.rpt $(@D)/reports/11_eco2.rpt
 
 .PHONY: top-eco
 top-eco: $(TOP_BUILD)/11_eco.odb
@@ -193,7 +202,7 @@ $(TOP_BUILD)/11_fix.odb: $(TOP_BUILD)/11_fix.stamp
 top-fix: $(TOP_BUILD)/11_fix.odb
 
 # Fill, final checkpoint, netlist and parasitics
-$(TOP_BUILD)/12_final.stamp: $(TOP_BUILD)/11_route.odb top-always
+$(TOP_BUILD)/12_final.stamp: $(TOP_BUILD)/11_fix.odb top-always
 	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_VIEWS))
 
 $(TOP_BUILD)/12_final.odb: $(TOP_BUILD)/12_final.stamp

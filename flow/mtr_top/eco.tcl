@@ -92,8 +92,11 @@ set stage_in $::env(TOP_ECO_IN)
 set stage_out $::env(TOP_ECO_OUT)
 set reports $build/reports
 file mkdir $reports $build/logs
-if {![file exists $build/11_route.spef]} {
-  flow_fail "no parasitics of the routed database $build/11_route.spef"
+# The routed database whose extraction the round reads, and the round's report
+set routed $::env(TOP_ECO_ROUTED)
+set round_report $reports/$::env(TOP_ECO_REPORT).rpt
+if {![file exists $build/$routed.spef]} {
+  flow_fail "no parasitics of the routed database $build/$routed.spef"
 }
 
 # Open the checkpoint with the routed wires' parasitics. Nets that an earlier step
@@ -116,7 +119,7 @@ if {![grt::have_detailed_routes]} {
 }
 estimate_parasitics -placement
 foreach scene $scenes {
-  read_spef -corner $scene $build/11_route.spef
+  read_spef -corner $scene $build/$routed.spef
 }
 est::set_parasitics_src placement
 
@@ -130,6 +133,15 @@ foreach inst [$block getInsts] {
 }
 set before [repair_snapshot]
 set lines {}
+
+# Open an incremental global route in each edit session: the routed top's guides
+# stay as they are, and the nets that the session adds or changes get guides of
+# their own among them when it ends
+if {$step in {repair hold clock}} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  global_route -start_incremental
+}
 
 # Repair slew, capacitance and setup at SS on the routed parasitics. Hold between
 # clk and axi_clk waits for the sessions of one corner each: with both corners
@@ -170,35 +182,43 @@ if {$step in {repair hold clock}} {
     lappend lines "cells_${kind}_$stage_out [llength [dict get $changes $kind]]"
   }
   lappend lines "cells_removed_$stage_out [dict get $changes removed]"
+  file delete $reports/congestion_$stage_out.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_$stage_out.rpt
+  set overflow [top_eco_overflow $reports/congestion_$stage_out.rpt]
+  if {$overflow > 0} {
+    flow_fail "incremental global routing of $stage_out left $overflow overflow"
+  }
+  lappend lines "groute_overflow_$stage_out $overflow"
 }
 
-# Route the repaired placement again from the start: every signal net loses its
-# wires, global routing gives every net new guides, and detailed routing runs as
-# in the routing stage. Routing only the changed nets among the kept wires did not
-# converge at the top in three runs: the router keeps those wires through its
-# first three iterations, then stalled at 4,800 to 7,100 markers (shorts and
-# end-of-line spacing on M2 to M6 between the changed nets and their neighbours),
-# with each further iteration ending in about a minute (run record top-eco-route).
+# Route the repaired placement again in detail from the start, on the guides: every
+# signal net loses its wires, and the detailed router routes the whole design from
+# the routing stage's guides, which the edit sessions kept for every net they did
+# not change. Routing only the changed nets among the kept wires did not converge
+# at the top in three runs (stalls at 4,800 to 7,100 markers of shorts and
+# end-of-line spacing on M2 to M6), and a new global route of the whole design gave
+# every net new guides, so that the repair, sized on the old wires, no longer held
+# (hold -109.9 ps at SS; run record top-eco-route).
 if {$step eq "route"} {
   set cleared 0
+  set unguided {}
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
+      lappend unguided [$net getName]
+    }
   }
-  puts "Routing: wires of $cleared nets removed"
+  if {[llength $unguided]} {
+    flow_fail "[llength $unguided] nets of the repaired top have no guides: [lrange $unguided 0 19]"
+  }
+  puts "Routing: wires of $cleared nets removed, every net keeps its guides"
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  set_global_routing_layer_adjustment $signal_layers $route_adjustment
-  file delete $reports/congestion_eco.rpt
-  global_route -congestion_report_file $reports/congestion_eco.rpt -verbose -allow_congestion \
-    -congestion_iterations $route_iterations
-  set overflow [top_eco_overflow $reports/congestion_eco.rpt]
-  if {$overflow > 0} {
-    flow_fail "global routing of the repaired top left $overflow overflow"
-  }
   set markers [top_eco_route]
-  lappend lines "nets_rerouted $cleared" "groute_overflow_eco $overflow" "route_drc_markers $markers"
+  lappend lines "nets_rerouted $cleared" "route_drc_markers $markers"
 }
 
 # Connect supplies while the do-not-touch cells are released, then hold them again
@@ -211,7 +231,7 @@ flow_save $stage_out
 
 # Add the step's figures to the stage report
 lappend lines "runtime_${stage_out}_s [expr {[clock seconds] - $started}]"
-set out [open $reports/11_eco.rpt [expr {$step eq "repair" ? "w" : "a"}]]
+set out [open $round_report [expr {$step eq "repair" ? "w" : "a"}]]
 puts $out [join $lines \n]
 close $out
 puts [join $lines \n]
