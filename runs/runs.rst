@@ -219,6 +219,24 @@ area with utilization over the rows left after macros and halos.
      - 0
      - 1
      - 4,196.5 um2
+   * - top-eco-guides, round 1 (repair, routed on the kept guides)
+     - mtr_top
+     - repair after routing, route, GDS, sign-off
+     - -176.0
+     - 58 endpoints
+     - +14.9 / +3.0
+     - 0
+     - 0
+     - 4,196.5 um2
+   * - top-eco-guides, round 2 (the flow's result)
+     - mtr_top
+     - second repair round, route, GDS, sign-off
+     - -71.3
+     - 52 endpoints
+     - +22.0 / +4.4
+     - 0
+     - 0
+     - 4,200.6 um2
 
 Hold in the placement rows is before any hold repair, where the partitions'
 misses come from their -40 ps minimum input delay with ideal clocks. Rows from
@@ -258,3 +276,6 @@ Records
 - top-eco-route: every level rebuilt, the top's repair after routing feeding the
   fill stage with the whole design routed again, the route repair stage and the
   sign-off of each level.
+- top-eco-guides: the top's repair after routing on the routing stage's guides,
+  in two rounds, feeding the fill stage; its sign-off, flat timing and clock
+  insertion.

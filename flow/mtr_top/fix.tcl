@@ -9,12 +9,13 @@ set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports $build/logs
 
-# The full route of the repaired top stopped with a few markers, each between a
+# A full route of the repaired top can stop with a few markers, each between a
 # signal net and a supply shape of the grid (run record top-eco-route). The signal
 # nets that the markers name lose their wires and are routed again among the kept
 # wires, in the partitions' rounds of up to 8 iterations, three at most. With only
 # a few nets to route, the router's first iterations, which keep every other net,
-# leave it room around them. The stage does not feed the fill stage yet.
+# leave it room around them. The fill stage reads this stage's database; without
+# markers it is the repaired top unchanged.
 set drc_report $reports/eco_drc.rpt
 if {![file exists $drc_report]} {
   flow_fail "no marker report of the repaired top's routing: $drc_report"

@@ -22,12 +22,13 @@ coloured lines are the top's own routing on M3 to M7.
 Release 1.0 is commit 2e858c4 (tag `v1.0`). Commits after it add records,
 documents, the mutant proof, a testbench comment, the pending list of the
 release run and one crossing entry of the top's sign-off configuration. The
-RTL and constraints are those of the release. The flow differs only outside the
-path that builds the GDS (the top's repair after routing and route repair
-stages, which do not feed the fill stage) and in two guards: the top's detailed
-routing stops on a global route with overflow, and the top's stages are redone
-when their thread count changes. `make signoff` was run
-once on a clean clone of that commit (run record release-1.0):
+RTL and constraints are those of the release. Since commit dfa78a7 the flow
+differs on the path to the GDS: the top's repair after routing (`make top-eco`,
+two rounds) and route repair (`make top-fix`) feed its fill stage. Two guards
+were added as well: the top's detailed routing stops on a global route with
+overflow, and the top's stages are redone when their thread count changes.
+`make signoff` was run once on a clean clone of the release commit (run record
+release-1.0):
 
 | level or script | result |
 |---|---|
@@ -61,8 +62,16 @@ routing now routes the whole repaired top again, which reached one marker
 7,000. Signed off, that repaired top gave setup -103.2 ps but hold -109.9 ps
 at SS and -98.1 ps at FF, 56 slew misses at SS (up to 880.7 ps, at hold
 cells) and a `clk` port skew of 92.4 ps, all worse than without the repair, so
-the final stage still reads the routing stage's database and every figure
-below stays the release run's.
+that version of the repair was not kept.
+
+The repair after routing now keeps the routing stage's guides (run record
+top-eco-guides, commit dfa78a7): each edit session gives new guides only to the
+nets it changes, and the route step routes the whole design in detail on them.
+In two rounds, the second on the first one's extraction, the repaired top
+routes clean, passes LVS and meets hold at SS, TT and FF, its `clk` port skew
+passes, setup is -71.3 ps at SS (release: -108.1) and 5 pins miss the slew
+limit by up to 8.3 ps (release: 124 pins). This repaired top is the flow's
+result, and the top's timing figures below come from it.
 
 The design is not signed off. Both partitions give SIGNOFF PASS; the top does
 not, and each of its misses stands in `signoff/pending` with its figure and
@@ -72,53 +81,57 @@ marks the top DRAFT in the manifest.
 ## Status
 
 The RTL is frozen. The top's floorplan was redesigned at its west end (run
-record top-floorplan-west), and in the release build its global route has no
-overflow and its detailed routing converges to zero markers, so the top's
-routing and LVS pass. What is open at the top is timing after routing (the
-repair stage `make top-eco` now routes the repaired top to one marker, but its hold on the new route is worse than without it, so it does not feed the fill stage; run record top-eco-route), the
-static IR drop, the clock's insertion and skew across the levels, and the
-checks listed below.
+record top-floorplan-west); its global route has no overflow and its detailed
+routing converges to zero markers. The repair after routing feeds the fill
+stage and routes clean (run record top-eco-guides), so the top's routing, LVS
+and hold pass. What is open at the top is setup at SS (-71.3 ps) and 5 slew
+misses on one long spine net that the repair's own route laid on the lower
+layers, the clock-pin slew of one leaf net whose driver stands 65 um from its
+registers, the static IR drop, the two DRC rules of the grid's via stacks, the
+clock's insertion and skew across the levels, and the checks listed below.
 
 | level | outline (um) | standard-cell utilization |
 |---|---|---|
 | `mtr_meter` | 139.5 x 67.5 | 60.0% routed |
 | `mtr_lookup` | 97.5 x 149.04 | 25.9% routed (bounded by its 11 macros) |
-| `mtr_top` | 399.6 x 152.28 (60,851 um2, goal at most 61,000) | 56.1% of the top's rows, routed |
+| `mtr_top` | 399.6 x 152.28 (60,851 um2, goal at most 61,000) | 56.7% of the top's rows, routed and repaired |
 
 Utilization is `make targets`' figure: standard-cell area over the level's rows.
 
 ## Targets and measured results
 
-Every figure below comes from the release run (run record release-1.0) on
-commit 2e858c4: `signoff run` on each level, and `make flat-timing`, `make
-clock-insertion`, `make targets` and the other scripts of `make signoff` on the
-same build. The SRAMs have a typical view only, so every slack that touches
-them is an estimate.
+The partitions' figures come from the release run (run record release-1.0) on
+commit 2e858c4, repeated on a rebuild (run record top-eco-route). The
+top's figures and those across the levels come from run record top-eco-guides
+on commit dfa78a7, the repaired top signed off with `signoff run` and checked
+with `make flat-timing`, `make clock-insertion` and the other scripts named in
+the table; that run was not one `make signoff` command. The SRAMs have a
+typical view only, so every slack that touches them is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | Throughput, random meters, a fifth on eight hot meters | at least 0.9 per cycle | 0.999 | bench `test=workload`, sign-off runs |
 | Latency, acceptance to `verdict_valid`, idle block | at most 30 cycles | 25 | bench `test=workload`, sign-off runs |
-| Sign-off verdict | SIGNOFF PASS | meter PASS, lookup PASS, top FAIL | sign-off runs |
-| Setup, routed, worst mode and corner | 0 ps | meter +21.9, lookup +62.4, top -108.1 ps (SS) | sign-off runs |
-| Hold, routed | 0 ps | meter +9.4, lookup +7.3, top -25.6 (SS), -42.0 (TT), -54.8 ps (FF) | sign-off runs |
-| Slew | 320 ps | partitions pass; top 124 pins over at SS, worst 495.3 ps | sign-off runs |
-| Port skew in a partition | at most 47 ps | meter 14.3, lookup 35.8 ps; top passes, clock-pin slew 62.3 ps at TT on 2 pins (at most 60) | sign-off runs |
-| DRC, LVS, routing | clean | clean at both partitions; top routing and LVS clean, DRC open on two rules of the grid's via stacks (M6.W.2 446, V7.M7.EN.1 32); stacks split into single cuts cleared both on a trial build whose route then kept 10 markers, so the split was not taken (run record top-eco-grid) | sign-off runs |
+| Sign-off verdict | SIGNOFF PASS | meter PASS, lookup PASS, top OPEN (ir, drc, slack, clocks, electrical) | sign-off runs |
+| Setup, routed, worst mode and corner | 0 ps | meter +21.9, lookup +62.4, top -71.3 ps (SS, 52 endpoints) | sign-off runs |
+| Hold, routed | 0 ps | meter +9.4, lookup +7.3, top +22.0 (SS), +12.3 (TT), +4.4 ps (FF) | sign-off runs |
+| Slew | 320 ps | partitions pass; top 5 pins over at each corner, worst 328.3 ps at SS | sign-off runs |
+| Port skew in a partition | at most 47 ps | meter 14.3, lookup 35.8, top 41.6 ps (`clk`, SS); top clock-pin slew 68.7 ps at TT on 5 pins (at most 60) | sign-off runs |
+| DRC, LVS, routing | clean | clean at both partitions; top routing and LVS clean after the repair, DRC open on two rules of the grid's via stacks (M6.W.2 446, V7.M7.EN.1 32); stacks split into single cuts cleared both on a trial build whose route then kept 10 markers, so the split was not taken (run record top-eco-grid) | sign-off runs |
 | Static IR drop | 1% per partition, 2% top | meter 0.55%, lookup 0.86%; top VDD 5.64%, VSS 6.66% | sign-off runs |
 | Outline of the top | at most 61,000 um2 | 60,851 um2 | sign-off run |
 | Cells at synthesis | meter 20,000 (ceiling 40,000), lookup 19,000 (38,000), top 13,000 (26,000) | meter 20,151, lookup 6,607, top 18,542 | sign-off runs |
 | Partition utilization | start at 54% | meter 60.0%, lookup 25.9% routed | `make targets` |
 | Plain channels between partitions | at most 12 um | 11.904 um west, 5.130 um central | `make targets LEVEL=mtr_top` |
-| SLVT share of cells | at most 35% | meter 16.1%, lookup 11.3%, top 12.3% | `make targets` |
-| Hold cells, share of cell area | under 10% | meter 6.26%, lookup 9.22%, top 4.83% | `make targets` |
+| SLVT share of cells | at most 35% | meter 16.1%, lookup 11.3%, top 12.1% | `make targets` |
+| Hold cells, share of cell area | under 10% | meter 6.26%, lookup 9.22%, top 5.52% | `make targets` |
 | Mutants caught | 85% at the partition | meter 100%, lookup 90% of the draw; top 96.7% (29 of 30), control 95% | sign-off runs |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both partitions; top 100% and 100% | sign-off runs |
-| Insertion delay | at most 595 ps, 714 ps through the divider | `clk` 611.8 ps at a lookup SRAM (flops: top 608.9, lookup 581.0 ps), `axi_clk` 532.0 ps at SS | `make clock-insertion` |
-| Skew across both levels | at most 100 ps | `clk` 198.0 ps at SS, 154.5 ps at FF (5% OCV included; divider register on its own row at 98.4 ps, hold into the divider -4.3 and -12.3 ps); `axi_clk` 84.1 ps | `make clock-insertion` |
-| Flat timing, 5% OCV | closed | every boundary path meets setup and hold at SS; at FF `u_meter3`'s outputs miss hold by 2.9 ps; 10 budget misses at SS (`lk_in_kind`, the meters' `rst_n` late) and 45 early outputs at FF | `make flat-timing` |
-| H-tree on M6 and M7 | no trunk off them | `clk_root` 51.5 um on M2 to M5 (5.0 allowed) | `make top-htree-layers` |
-| Scan shift through every chain | every chain returns its pattern | all 12 chains of the routed top with both partitions in place, and both partitions alone | `make scan-shift` |
+| Insertion delay | at most 595 ps, 714 ps through the divider | `clk` 610.4 ps at a top register (lookup SRAMs 608.7 ps), `axi_clk` 533.5 ps at SS | `make clock-insertion` |
+| Skew across both levels | at most 100 ps | `clk` 196.5 ps at SS, 151.7 ps at FF (5% OCV included; hold into the divider +41.6 and +18.4 ps); `axi_clk` 86.5 ps | `make clock-insertion` |
+| Flat timing, 5% OCV | closed | every boundary path meets setup and hold at SS; at FF `u_meter3`'s outputs miss hold by 2.4 ps; 8 budget misses at SS (`lk_in_kind`, the meters' `rst_n` late) and 46 early outputs at FF | `make flat-timing` |
+| H-tree on M6 and M7 | no trunk off them | `clk_root` 48.7 um on M2 to M5 (5.0 allowed), `clk_west` 3.1 um (3.0 allowed) | `make top-htree-layers` |
+| Scan shift through every chain | every chain returns its pattern | all 12 chains of the repaired, routed top with both partitions in place, and both partitions alone (16 passed, 0 failed) | `make scan-shift` |
 | Four-state reset simulation | no control output unknown | passes | `make reset-sim` |
 
 ## Layout
@@ -130,8 +143,9 @@ them is an estimate.
 | `mtr_top` placed | runs/mtr_top-placed.png |
 | `mtr_meter` routed | runs/mtr_meter-routed.png |
 | `mtr_lookup` routed | runs/mtr_lookup-routed.png |
-| `mtr_top` routed, as streamed | runs/mtr_top-routed.png (partitions drawn as grey blocks, the top's M3 to M7) |
-| `mtr_top` routed after the repair, as streamed | runs/top-eco-route-routed.png (run record top-eco-route) |
+| `mtr_top` routed without repair (release 1.0), as streamed | runs/mtr_top-routed.png (partitions drawn as grey blocks, the top's M3 to M7) |
+| `mtr_top` routed, repaired in the flow, as streamed | runs/top-eco-guides-routed.png (run record top-eco-guides) |
+| `mtr_top` routed after an earlier repair, not kept | runs/top-eco-route-routed.png (run record top-eco-route) |
 
 ## Repository
 
@@ -168,8 +182,8 @@ it.
 | `make flow-check` | shows the flow stopping on each kind of bad input |
 | `make meter-final`, `make lookup-final` | a partition through clock tree, routing, repair after routing, fill, GDS and its timing views |
 | `make top-final` | the top to GDS, with the partitions' layouts merged and each copy's box checked |
-| `make top-eco` | the top's repair after routing, in a session of each corner, with the whole design routed again afterwards |
-| `make top-fix` | the signal nets named by the last routing markers of the repaired top, routed again (neither stage feeds the fill stage yet) |
+| `make top-eco` | the top's repair after routing in two rounds: edit sessions at SS, TT and FF, then the whole design routed again in detail on the routing stage's guides |
+| `make top-fix` | the signal nets named by the last routing markers of the repaired top, routed again; the fill stage reads its database |
 | `make scan-in-proof` | proves on the routed netlists that every `scan_in` reaches only SI pins, which the functional constraints' exception needs |
 | `make mutant-proof` | proves the window entry's surviving reset mutant equivalent (`make mutant-proof-fail` shows it failing where it must) |
 | `make signoff` | every level rebuilt and signed off, and the project's scripts, with one summary |
