@@ -228,7 +228,7 @@ area with utilization over the rows left after macros and halos.
      - 0
      - 0
      - 4,196.5 um2
-   * - top-eco-guides, round 2 (the flow's result)
+   * - top-eco-guides, round 2
      - mtr_top
      - second repair round, route, GDS, sign-off
      - -71.3
@@ -237,6 +237,15 @@ area with utilization over the rows left after macros and halos.
      - 0
      - 0
      - 4,200.6 um2
+   * - top-eco-guides, both rounds with leaf drivers moved (the flow's result)
+     - mtr_top
+     - two repair rounds, route, GDS, sign-off
+     - -58.3
+     - 39 endpoints
+     - +25.8 / +9.3
+     - 0
+     - 0
+     - 4,201.0 um2
 
 Hold in the placement rows is before any hold repair, where the partitions'
 misses come from their -40 ps minimum input delay with ideal clocks. Rows from

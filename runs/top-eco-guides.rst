@@ -44,7 +44,12 @@ Change
 * The clock drivers of slow clock pins are sized at TT ahead of the hold
   repair at FF (before, the FF session came first and did not see the resize).
 * The repair runs in two rounds (``make top-eco``): the second extracts the
-  first round's route and repairs what that route changed. The route repair
+  first round's route and repairs what that route changed.
+* The clock session also moves each leaf buffer whose register clock pins
+  read over 57 ps at TT onto the centre of its registers, with the tree's
+  dummy loads on its net, when it stands more than 10 um from them (added
+  after rounds 1 and 2 below were signed off; section "Clock leaf drivers
+  moved"). The route repair
   stage (``make top-fix``) follows, and the fill stage now reads its database.
 
 Round 1
@@ -193,7 +198,7 @@ signed off): 24 passed; open: ir, drc, slack, clocks, electrical``.
    * - Check
      - Release 1.0
      - Round 1
-     - Round 2 (the flow's result)
+     - Round 2
    * - routing, LVS
      - clean, clean
      - clean, clean
@@ -245,9 +250,6 @@ ps. Each round repairs the nets that the previous route left slow, and its own
 route lays the nets it changed among kept guides, where a few long ones end on
 the lower layers again. The clock-pin slew is the same leaf net as in round 1,
 whose BUFx24 stands 65 um from its registers.
-
-The routed top, drawn by ``flow/common/routed_picture.py``:
-runs/top-eco-guides-routed.png.
 
 Scripts on the repaired top
 ---------------------------
@@ -301,19 +303,95 @@ Weaknesses found
   buffer stood 136 um from its driver. Where the repair meant to put it was not
   traced.
 * A leaf driver that the tree builder left far from its registers cannot meet
-  the clock-pin slew by sizing. A version of the clock session that moves such
-  drivers onto their registers was tried on a copy of the build (next section).
+  the clock-pin slew by sizing; the clock session now moves such drivers onto
+  their registers (section "Clock leaf drivers moved").
 * The repair's route moves the H-tree's wires as well (``clk_west`` now off its
   layers by 0.1 um).
 * Both rounds and their routes take about two hours at 12 threads.
+
+Clock leaf drivers moved
+------------------------
+
+A copy of the build ran both rounds again with the clock session that moves
+far leaf drivers (commit of this record). The first round moved
+``clkbuf_4_14__f_u_dispatch.station_clk`` 63.0 um onto its 7 registers with
+its dummy load, the second moved ``clkbuf_4_15__f_u_dispatch.station_clk``
+38.3 um onto its 9 registers; both were also sized to BUFx24. The first round's
+route ended with 1 marker after 21 iterations (25182 ... 3, 3, 3, 1, 1, 1, 1,
+1), which the second round's route took away: 25386, 7181, 6191, 1314, 527,
+342, 212, 165, 110, 77, 52, 35, 35, 3, 3, 3, 1, 1, 1, 0 (48.7 minutes). The
+second round's repair started from setup -157.4 ps and added 32 cells and
+resized 11. The result was copied into the project's build and signed off
+there (``signoff run signoff/mtr_top.toml --record``, 13 minutes at 12
+threads); a sign-off inside the copy, whose build held no partition sign-off,
+read the partitions' power and drop wrongly (5.7 mW, 1.07%) and failed
+``levels``, and is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Round 2 (above)
+     - Both rounds with leaf drivers moved (the flow's result)
+   * - routing, LVS
+     - clean, clean
+     - clean, clean
+   * - setup, SS / TT / FF
+     - -71.3 ps (52 endpoints) / +158.2 / +224.7
+     - -58.3 ps (39 endpoints, 1.31 ns in all; ``u_dispatch.head_163__reg``
+       to ``u_dispatch.mt_req_tick_54__reg``) / +167.6 / +243.5
+   * - hold, SS / TT / FF
+     - +22.0 / +12.3 / +4.4 ps
+     - +25.8 / +17.1 / +9.3 ps
+   * - slew over 320 ps
+     - 5 pins at each corner, worst 328.3 ps
+     - 1 pin at SS, ``u_west.g114/Y`` at 337.6 ps (the west strip's driver of
+       ``lk_in_tenant[3]``, a net the repair did not change); none at TT and FF
+   * - clock-pin slew, TT (at most 60 ps)
+     - 68.7 ps, 5 pins
+     - 47.5 ps, passes
+   * - ``clk`` port skew, SS (at most 47.05 ps)
+     - 41.6 ps
+     - 41.3 ps
+   * - DRC, IR drop
+     - 446, 32; 5.64% / 6.66%
+     - 446, 32; 5.64% / 6.66%
+   * - wire length, cell area
+     - 293,402 um, 4,200.6 um2
+     - 293,158 um, 4,201.0 um2
+
+That sign-off read ``SIGNOFF FAIL mtr_top (not signed off): 24 passed;
+failed: clocks; open: ir, drc, slack, electrical``: nothing failed under the
+pending row of ``clocks`` any more. The row was removed, and ``signoff run
+signoff/mtr_top.toml --only clocks`` in an output folder of its own then
+read ``PASS clocks 16 of 16 items passed``.
+
+The routed top of this result, drawn by ``flow/common/routed_picture.py``:
+runs/top-eco-guides-routed.png.
+
+The scripts on this result (both partitions' sign-off of run record
+top-eco-route):
+
+* ``make flat-timing``: FAIL, 9 at SS, 19 at FF. Boundary paths meet setup
+  (+61.3 ps) and hold (+21.0 ps) at SS; the budget misses are those above plus
+  ``lk_in_tenant[3]`` at 300.7 ps, behind ``u_west.g114``'s slow net; at FF
+  ``u_meter3``'s outputs miss hold by 0.8 ps and 47 partition outputs leave
+  early (35 at ``u_lookup``, 6 at each of ``u_meter0`` and ``u_meter1``).
+* ``make clock-insertion``: FAIL, ``clk`` 612.5 ps at SS at
+  ``u_dispatch.g_entry_0_.entry_data_128__reg``, skew 197.5 ps at SS and 149.6
+  ps at FF; hold into the divider's registers +19.0 ps at SS and +4.6 ps at FF;
+  ``axi_clk`` 533.2 ps, skew 86.5 ps.
+* ``make top-htree-layers``: FAIL, 1 of 52 nets, ``clk_root`` 52.7 um off M6
+  and M7 (``clk_west`` 2.5 um, within its 3.0).
+* ``make targets LEVEL=mtr_top``: PASS, hold cells 5.52%, SLVT 12.1%,
+  utilization 56.7%.
+* ``make scan-shift``: PASS, 16 chains passed, none failed, and its checks of a
+  bad input failed as they should.
 
 Not run
 -------
 
 ``make signoff`` as one command; the partitions were neither rebuilt nor
 signed off again here (their figures are those of run record top-eco-route,
-equal to release 1.0's). A copy of the build with a clock session that moves
-far leaf drivers onto their registers (``clkbuf_4_14__f_u_dispatch.station_clk``
-63.0 um, ``clkbuf_4_15__f_u_dispatch.station_clk`` 38.3 um) was started with
-both rounds; its first round's route ended with one marker after 21
-iterations, and its result was not evaluated when this record was written.
+equal to release 1.0's); ``make reset-sim`` on the last variant (the RTL and
+the bench did not change); a third repair round.

@@ -61,6 +61,60 @@ proc top_eco_clock_slew {limit_ps} {
   return $resized
 }
 
+# Move each clock leaf buffer that drives a register clock pin over the given slew
+# in ps, at this session's corner, onto the centre of its registers when it stands
+# more than 10 um from it, with the tree's dummy loads on its net. The tree builder
+# left such drivers beside their dummy loads, up to 80 um from their registers,
+# where even the largest buffer misses the slew limit on the wire's resistance
+# (run record top-eco-guides). Returns the moved cells.
+proc top_eco_clock_place {limit_ps} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set drivers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max_rise] <= $limit_ps && [get_property $pin slew_max_fall] <= $limit_ps} continue
+    set net [get_nets -quiet -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  set moved {}
+  foreach name [lsort -unique $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set registers {}
+    set dummies {}
+    set other 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[regexp {^(SDF|DFF)} [[$load getMaster] getName]] && [$iterm getMTerm] eq [[$load getMaster] findMTerm CLK]} {
+        lappend registers $load
+      } elseif {[string match clkload* [$load getName]]} {
+        lappend dummies $load
+      } else {
+        set other 1
+      }
+    }
+    if {$other || ![llength $registers]} continue
+    set xs [lmap load $registers {expr {([[$load getBBox] xMin] + [[$load getBBox] xMax]) / 2}}]
+    set ys [lmap load $registers {expr {([[$load getBBox] yMin] + [[$load getBBox] yMax]) / 2}}]
+    set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+    set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]
+    set box [$inst getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+    if {$distance <= 10.0} continue
+    foreach cell [concat [list $inst] $dummies] {
+      $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] [expr {$y - [[$cell getMaster] getHeight] / 2}]
+      lappend moved $cell
+    }
+    puts [format "Clock place: %s moved %.1f um onto its %d registers, with %d dummy loads" $name $distance \
+      [llength $registers] [llength $dummies]]
+  }
+  return $moved
+}
+
 # Detailed routing of the whole design, for up to 21 iterations: the routing
 # stage's 16, which its route of the same floorplan needed to converge, and five
 # more for the cells that the repair added. The router stops at the first
@@ -162,7 +216,10 @@ if {$step eq "repair"} {
 # within 3 ps of the 60 ps limit, in a session of its own ahead of that corner's
 # hold repair, so that hold sees the new edges. In the hold session itself the
 # resize left the parasitics inconsistent for repair_timing (EST-0104).
+set moved {}
 if {$step eq "clock"} {
+  set moved [top_eco_clock_place 57.0]
+  lappend lines "clock_cells_moved_$corner [llength $moved]"
   lappend lines "clock_drivers_sized_up_$corner [top_eco_clock_slew 57.0]"
 }
 
@@ -176,7 +233,7 @@ if {$step in {repair hold}} {
 }
 if {$step in {repair hold clock}} {
   set changes [repair_changes $before]
-  repair_legalize [concat [dict get $changes added] [dict get $changes resized]]
+  repair_legalize [concat [dict get $changes added] [dict get $changes resized] $moved]
   top_check_sides
   foreach kind {added resized rewired} {
     lappend lines "cells_${kind}_$stage_out [llength [dict get $changes $kind]]"

@@ -67,10 +67,11 @@ that version of the repair was not kept.
 The repair after routing now keeps the routing stage's guides (run record
 top-eco-guides, commit dfa78a7): each edit session gives new guides only to the
 nets it changes, and the route step routes the whole design in detail on them.
-In two rounds, the second on the first one's extraction, the repaired top
-routes clean, passes LVS and meets hold at SS, TT and FF, its `clk` port skew
-passes, setup is -71.3 ps at SS (release: -108.1) and 5 pins miss the slew
-limit by up to 8.3 ps (release: 124 pins). This repaired top is the flow's
+In two rounds, the second on the first one's extraction, and with far clock
+leaf drivers moved onto their registers, the repaired top routes clean, passes
+LVS, meets hold at SS, TT and FF and passes its clock checks (clock-pin slew
+47.5 ps, `clk` port skew 41.3 ps); setup is -58.3 ps at SS (release: -108.1)
+and one pin misses the slew limit by 17.6 ps (release: 124 pins). This repaired top is the flow's
 result, and the top's timing figures below come from it.
 
 The design is not signed off. Both partitions give SIGNOFF PASS; the top does
@@ -83,11 +84,10 @@ marks the top DRAFT in the manifest.
 The RTL is frozen. The top's floorplan was redesigned at its west end (run
 record top-floorplan-west); its global route has no overflow and its detailed
 routing converges to zero markers. The repair after routing feeds the fill
-stage and routes clean (run record top-eco-guides), so the top's routing, LVS
-and hold pass. What is open at the top is setup at SS (-71.3 ps) and 5 slew
-misses on one long spine net that the repair's own route laid on the lower
-layers, the clock-pin slew of one leaf net whose driver stands 65 um from its
-registers, the static IR drop, the two DRC rules of the grid's via stacks, the
+stage and routes clean (run record top-eco-guides), so the top's routing, LVS,
+hold and clock checks pass. What is open at the top is setup at SS (-58.3 ps,
+long spine nets that the repair's own route lays on the lower layers), one
+slew miss on a west-strip net, the static IR drop, the two DRC rules of the grid's via stacks, the
 clock's insertion and skew across the levels, and the checks listed below.
 
 | level | outline (um) | standard-cell utilization |
@@ -103,7 +103,7 @@ Utilization is `make targets`' figure: standard-cell area over the level's rows.
 The partitions' figures come from the release run (run record release-1.0) on
 commit 2e858c4, repeated on a rebuild (run record top-eco-route). The
 top's figures and those across the levels come from run record top-eco-guides
-on commit dfa78a7, the repaired top signed off with `signoff run` and checked
+on the commit that adds its last section, the repaired top signed off with `signoff run` and checked
 with `make flat-timing`, `make clock-insertion` and the other scripts named in
 the table; that run was not one `make signoff` command. The SRAMs have a
 typical view only, so every slack that touches them is an estimate.
@@ -112,11 +112,11 @@ typical view only, so every slack that touches them is an estimate.
 |---|---|---|---|
 | Throughput, random meters, a fifth on eight hot meters | at least 0.9 per cycle | 0.999 | bench `test=workload`, sign-off runs |
 | Latency, acceptance to `verdict_valid`, idle block | at most 30 cycles | 25 | bench `test=workload`, sign-off runs |
-| Sign-off verdict | SIGNOFF PASS | meter PASS, lookup PASS, top OPEN (ir, drc, slack, clocks, electrical) | sign-off runs |
-| Setup, routed, worst mode and corner | 0 ps | meter +21.9, lookup +62.4, top -71.3 ps (SS, 52 endpoints) | sign-off runs |
-| Hold, routed | 0 ps | meter +9.4, lookup +7.3, top +22.0 (SS), +12.3 (TT), +4.4 ps (FF) | sign-off runs |
-| Slew | 320 ps | partitions pass; top 5 pins over at each corner, worst 328.3 ps at SS | sign-off runs |
-| Port skew in a partition | at most 47 ps | meter 14.3, lookup 35.8, top 41.6 ps (`clk`, SS); top clock-pin slew 68.7 ps at TT on 5 pins (at most 60) | sign-off runs |
+| Sign-off verdict | SIGNOFF PASS | meter PASS, lookup PASS, top OPEN (ir, drc, slack, electrical) | sign-off runs |
+| Setup, routed, worst mode and corner | 0 ps | meter +21.9, lookup +62.4, top -58.3 ps (SS, 39 endpoints) | sign-off runs |
+| Hold, routed | 0 ps | meter +9.4, lookup +7.3, top +25.8 (SS), +17.1 (TT), +9.3 ps (FF) | sign-off runs |
+| Slew | 320 ps | partitions pass; top 1 pin over at SS, 337.6 ps (`u_west.g114/Y`) | sign-off runs |
+| Port skew in a partition | at most 47 ps | meter 14.3, lookup 35.8, top 41.3 ps (`clk`, SS); top clock-pin slew 47.5 ps at TT (at most 60) | sign-off runs |
 | DRC, LVS, routing | clean | clean at both partitions; top routing and LVS clean after the repair, DRC open on two rules of the grid's via stacks (M6.W.2 446, V7.M7.EN.1 32); stacks split into single cuts cleared both on a trial build whose route then kept 10 markers, so the split was not taken (run record top-eco-grid) | sign-off runs |
 | Static IR drop | 1% per partition, 2% top | meter 0.55%, lookup 0.86%; top VDD 5.64%, VSS 6.66% | sign-off runs |
 | Outline of the top | at most 61,000 um2 | 60,851 um2 | sign-off run |
@@ -127,10 +127,10 @@ typical view only, so every slack that touches them is an estimate.
 | Hold cells, share of cell area | under 10% | meter 6.26%, lookup 9.22%, top 5.52% | `make targets` |
 | Mutants caught | 85% at the partition | meter 100%, lookup 90% of the draw; top 96.7% (29 of 30), control 95% | sign-off runs |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both partitions; top 100% and 100% | sign-off runs |
-| Insertion delay | at most 595 ps, 714 ps through the divider | `clk` 610.4 ps at a top register (lookup SRAMs 608.7 ps), `axi_clk` 533.5 ps at SS | `make clock-insertion` |
-| Skew across both levels | at most 100 ps | `clk` 196.5 ps at SS, 151.7 ps at FF (5% OCV included; hold into the divider +41.6 and +18.4 ps); `axi_clk` 86.5 ps | `make clock-insertion` |
-| Flat timing, 5% OCV | closed | every boundary path meets setup and hold at SS; at FF `u_meter3`'s outputs miss hold by 2.4 ps; 8 budget misses at SS (`lk_in_kind`, the meters' `rst_n` late) and 46 early outputs at FF | `make flat-timing` |
-| H-tree on M6 and M7 | no trunk off them | `clk_root` 48.7 um on M2 to M5 (5.0 allowed), `clk_west` 3.1 um (3.0 allowed) | `make top-htree-layers` |
+| Insertion delay | at most 595 ps, 714 ps through the divider | `clk` 612.5 ps at a top register (lookup SRAMs 607.7 ps), `axi_clk` 533.2 ps at SS | `make clock-insertion` |
+| Skew across both levels | at most 100 ps | `clk` 197.5 ps at SS, 149.6 ps at FF (5% OCV included; hold into the divider +19.0 and +4.6 ps); `axi_clk` 86.5 ps | `make clock-insertion` |
+| Flat timing, 5% OCV | closed | every boundary path meets setup and hold at SS; at FF `u_meter3`'s outputs miss hold by 0.8 ps; 9 budget misses at SS (`lk_in_kind`, `lk_in_tenant[3]`, the meters' `rst_n` late) and 47 early outputs at FF | `make flat-timing` |
+| H-tree on M6 and M7 | no trunk off them | `clk_root` 52.7 um on M2 to M5 (5.0 allowed) | `make top-htree-layers` |
 | Scan shift through every chain | every chain returns its pattern | all 12 chains of the repaired, routed top with both partitions in place, and both partitions alone (16 passed, 0 failed) | `make scan-shift` |
 | Four-state reset simulation | no control output unknown | passes | `make reset-sim` |
 
