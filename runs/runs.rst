@@ -288,3 +288,6 @@ Records
 - top-eco-guides: the top's repair after routing on the routing stage's guides,
   in two rounds, feeding the fill stage; its sign-off, flat timing and clock
   insertion.
+- top-grid-trial: grid variants on copies of the released top, read by the
+  sign-off's IR check: split stacks for M6.W.2 and M8 straps on the partitions'
+  pin centre lines (best legal-spacing variant 4.35% and 4.91%).

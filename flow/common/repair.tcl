@@ -225,11 +225,15 @@ proc repair_route {} {
   set markers 0
   foreach round {1 2 3} {
     file delete $drc_report
-    if {[catch {detailed_route -output_drc $drc_report -output_maze $build/logs/eco_maze.log \
-          -drc_report_iter_step 10 -droute_end_iter 7 -verbose 1} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -output_maze $build/logs/eco_maze.log \
+      -drc_report_iter_step 10 -droute_end_iter 7 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
       # A pin that the router finds no access to (DRT-1231), on a cell that repair did
-      # not touch, goes away once the wires of that cell's nets are taken off too
-      if {![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]
+      # not touch, goes away once the wires of that cell's nets are taken off too. The
+      # pin is named in the router's log, not in the error that it raises.
+      if {![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]
           || [set inst [$block findInst $inst_name]] eq "NULL" || $round == 3} {
         flow_fail "detailed routing of the repaired nets stopped: $message"
       }
