@@ -291,3 +291,6 @@ Records
 - top-grid-trial: grid variants on copies of the released top, read by the
   sign-off's IR check: split stacks for M6.W.2 and M8 straps on the partitions'
   pin centre lines (best legal-spacing variant 4.35% and 4.91%).
+- top-eco-round3: a third round of repair after routing on the repaired top,
+  by hand: setup -37.3 ps and no slew miss, but 5 route markers and 2 shorts,
+  so not taken.
