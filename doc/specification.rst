@@ -1908,7 +1908,13 @@ supply pins. A stack stands at every crossing of an M8 and an M5 strap of one
 net, every 5.4 um along each M8 strap. Each stack is one column of 17 to 21 cuts
 at 0.078 um, whose M6 piece stands 1.3 to 1.5 um tall, over the 0.64 um that M6
 may have across its direction (rule M6.W.2), and whose end cuts on V7 can lack
-M7 enclosure (V7.M7.EN.1); both rules stay open. Splitting each stack into
+M7 enclosure (V7.M7.EN.1). The power grid stage builds these stacks; the top's
+final ECO, on the routed top, builds them again with their V5 and V6 cuts as
+single vias at 0.086 um (at most 19 a stack), so that each M6 piece is 54 nm
+tall, and with an M7 patch 12 nm past each end of every V7 array. The new M6 and
+M7 shapes lie inside the old ones, so no signal wire has to move, and the
+sign-off DRC finds neither rule since; the drop rose by 0.07 and 0.14 points
+(run record top-final-eco). Splitting each stack into
 single cuts on M6 and M7, one every 0.114 um, was built and signed off on a trial
 copy of the top: it keeps 14 of a strap's 20 cuts, raised the drop at
 ``u_lookup`` by about 0.3 points, and left the detailed routing of the spine with
@@ -1930,7 +1936,8 @@ fed along M1 and M2 from the channels, and the drop at the spine's east end was
 M9 took the worst drop to 5.6% on VDD and 6.7% on VSS, both at ``u_lookup``,
 where the sign-off feeds each partition's current at the centre line of its M5
 pins, and the release run measured the same, 5.64% and 6.66% (run record
-release-1.0). The limit is 2%, so the top's IR drop is open. A wider M8 adds stacks and with them M6 and M7 shapes over the
+release-1.0), and after the final ECO's split stacks 5.71% and 6.81% (run record
+top-final-eco). The limit is 2%, so the top's IR drop is open. A wider M8 adds stacks and with them M6 and M7 shapes over the
 partitions, so M8 keeps its width. About 25 mV of the 39.5 mV at ``u_lookup``
 lies on the partition's own 0.12 um M5 pins between the top's stacks and that
 centre line (run record top-repair-ir).

@@ -201,8 +201,20 @@ $(TOP_BUILD)/11_fix.odb: $(TOP_BUILD)/11_fix.stamp
 .PHONY: top-fix
 top-fix: $(TOP_BUILD)/11_fix.odb
 
+# Final ECO on the routed top: the grid's stacks with split cuts, drivers over 90%
+# of the slew limit, and the paths into partition inputs later than their budget
+$(TOP_BUILD)/11_final_eco.stamp: $(TOP_BUILD)/11_fix.odb top-always
+	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/final_eco.tcl flow/common/repair.tcl $(TOP_COMMON) $(TOP_VIEWS))
+
+$(TOP_BUILD)/11_final_eco.odb: $(TOP_BUILD)/11_final_eco.stamp
+	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/final_eco.tcl)
+	@cat $(@D)/reports/11_final_eco.rpt
+
+.PHONY: top-final-eco
+top-final-eco: $(TOP_BUILD)/11_final_eco.odb
+
 # Fill, final checkpoint, netlist and parasitics
-$(TOP_BUILD)/12_final.stamp: $(TOP_BUILD)/11_fix.odb top-always
+$(TOP_BUILD)/12_final.stamp: $(TOP_BUILD)/11_final_eco.odb top-always
 	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/finish.tcl $(TOP_COMMON) $(TOP_VIEWS))
 
 $(TOP_BUILD)/12_final.odb: $(TOP_BUILD)/12_final.stamp

@@ -237,7 +237,7 @@ area with utilization over the rows left after macros and halos.
      - 0
      - 0
      - 4,200.6 um2
-   * - top-eco-guides, both rounds with leaf drivers moved (the flow's result)
+   * - top-eco-guides, both rounds with leaf drivers moved
      - mtr_top
      - two repair rounds, route, GDS, sign-off
      - -58.3
@@ -246,6 +246,15 @@ area with utilization over the rows left after macros and halos.
      - 0
      - 0
      - 4,201.0 um2
+   * - top-final-eco (the flow's result)
+     - mtr_top
+     - final ECO, route of the whole design, GDS, sign-off
+     - +17.2
+     - 0
+     - +23.9 / +5.8
+     - 0
+     - 0
+     - 4,203.4 um2
 
 Hold in the placement rows is before any hold repair, where the partitions'
 misses come from their -40 ps minimum input delay with ideal clocks. Rows from
@@ -294,3 +303,7 @@ Records
 - top-eco-round3: a third round of repair after routing on the repaired top,
   by hand: setup -37.3 ps and no slew miss, but 5 route markers and 2 shorts,
   so not taken.
+- top-final-eco: the final ECO on the routed top (split grid stacks, slow
+  drivers, late partition inputs, SLVT and one repeater on failing setup
+  paths, the whole design routed again on its guides); its top signs off OPEN
+  with only the static IR drop open.

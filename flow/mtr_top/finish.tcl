@@ -2,7 +2,7 @@
 
 source $::env(FLOW_ROOT)/flow/mtr_top/setup.tcl
 set ::clock_tree_built 1
-top_open 11_fix
+top_open 11_final_eco
 set block [ord::get_db_block]
 set reports $build/reports
 

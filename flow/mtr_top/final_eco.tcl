@@ -1,0 +1,641 @@
+# Top final ECO on the routed, repaired top
+#
+# Four edits that the repair rounds leave to a last scripted stage (run record
+# top-final-eco):
+# 1. The grid's via stacks from M8 down to the M5 straps are built again with their
+#    V5 and V6 cuts as single vias, which splits the stacks' M6 pieces (M6.W.2), and
+#    each V7 array gets an M7 patch past its end cuts (V7.M7.EN.1). Only the stacks
+#    change: the new M6 and M7 shapes lie inside the old ones.
+# 2. Drivers over 90% of the slew limit at SS are sized up on the routed parasitics.
+# 3. The paths into the partitions' inputs that arrive later than the input budget
+#    after the partition's mean clock are sized up, cell by cell, at SS.
+# 4. Cells of failing setup paths take the SLVT flavour of their master, which keeps
+#    their wires, and a net whose wire alone takes over 40 ps gets a repeater.
+# The changed cells are legalized alone, their nets get guides among the kept ones,
+# the whole design is routed again in detail on the guides, and the flavour pass
+# runs again on the new wires.
+
+source $::env(FLOW_ROOT)/flow/mtr_top/setup.tcl
+source $::env(FLOW_ROOT)/flow/common/repair.tcl
+set ::clock_tree_built 1
+set started [clock seconds]
+set stage_in 11_fix
+set stage_out 11_final_eco
+set reports $build/reports
+file mkdir $reports $build/logs
+set lines {}
+
+# Input budget of the partitions, from the mean clock arrival of a copy's registers
+# (Specification, Partition port budgets), and the part of it that this stage keeps
+# free: the top's own figure reads about 11 ps later than flat timing (lk_in_kind[3]:
+# 423.4 against 412.5 ps, run record top-eco-guides)
+set input_budget_ps 300.0
+set input_margin_ps 15.0
+
+# Open the routed top at SS with the parasitics of its wires, extracted in a
+# session of its own
+set spef [repair_extract $stage_in]
+top_read_corner ss
+read_db $build/$stage_in.odb
+flow_read_sdc $::env(FLOW_SDC)
+flow_set_rc
+set_dont_use $kit_dont_use
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {![grt::have_detailed_routes]} {
+  flow_fail "$stage_in.odb has no detailed routing"
+}
+set untouchable {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend untouchable $inst
+    $inst setDoNotTouch 0
+  }
+}
+
+# 1. Grid stacks. The grid is taken off and built again as pdn.tcl builds it, with
+# the stacks' V5 and V6 cuts split into single vias at 0.086 um and at most 19 rows
+# a stack. pdngen keeps the old M9 pins unless they go first.
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+  }
+}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+set stack_cuts [list -cut_pitch {0.078 0.078} -split_cuts {M6 0.086} -max_rows 19]
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} {*}$stack_cuts
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+define_pdn_grid -name partitions -macro -cells $partition_modules -voltage_domains CORE \
+  -halo [list $halo 0 $halo 0]
+add_pdn_connect -grid partitions -layers {M5 M8} {*}$stack_cuts
+pdngen
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message] || !$message} {
+    flow_fail "power grid check failed on $net: $message"
+  }
+}
+
+# The V6 vias' M7 reaches past the end V7 cuts of most stacks, but not of the
+# shorter ones (104 of 4,116 end cuts on the first try). Each V7 array therefore
+# gets an M7 patch as wide as its cuts and 12 nm longer at each end, inside the
+# M7 of the old stacks, whose arrays ran 78 nm further.
+proc final_eco_stack_patch {} {
+  set block [ord::get_db_block]
+  set m7 [[$block getTech] findLayer M7]
+  set patches 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      set arrays {}
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL"} continue
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set cuts {}
+        foreach shape [$via getBoxes] {
+          if {[[$shape getTechLayer] getName] eq "V7"} {
+            lappend cuts [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+          }
+        }
+        if {![llength $cuts]} continue
+        set xs [concat [lmap {a b c d} $cuts {set a}] [lmap {a b c d} $cuts {set c}]]
+        set ys [concat [lmap {a b c d} $cuts {set b}] [lmap {a b c d} $cuts {set d}]]
+        lappend arrays [list [expr {$x + [tcl::mathfunc::min {*}$xs]}] \
+          [expr {$y + [tcl::mathfunc::min {*}$ys] - 12}] \
+          [expr {$x + [tcl::mathfunc::max {*}$xs]}] [expr {$y + [tcl::mathfunc::max {*}$ys] + 12}]]
+      }
+      foreach rect $arrays {
+        odb::dbSBox_create $swire $m7 {*}$rect DRCFILL
+        incr patches
+      }
+    }
+  }
+  return $patches
+}
+set patches [final_eco_stack_patch]
+puts "Grid: $patches M7 patches over the V7 arrays"
+lappend lines "grid_m7_patches $patches"
+
+# Count the stacks' M6 pieces taller than the 0.64 um that M6.W.2 allows and the
+# V7 arrays whose end cuts lack 11 nm of M7 above and below; both must be none
+proc final_eco_stack_check {} {
+  set block [ord::get_db_block]
+  set tall 0
+  set flush 0
+  set arrays 0
+  foreach name {VDD VSS} {
+    set m7 {}
+    set v7 {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          set layer [[$box getTechLayer] getName]
+          if {$layer eq "M6" && [$box getDY] > 640} {
+            incr tall
+          }
+          if {$layer eq "M7"} {
+            dict lappend m7 [expr {[$box xMin] + [$box xMax]}] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} continue
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach shape [$via getBoxes] {
+          set layer [[$shape getTechLayer] getName]
+          set rect [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+            [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+          if {$layer eq "M6" && [lindex $rect 3] - [lindex $rect 1] > 640} {
+            incr tall
+          }
+          if {$layer eq "M7"} {
+            dict lappend m7 [expr {[lindex $rect 0] + [lindex $rect 2]}] $rect
+          }
+          if {$layer eq "V7"} {
+            dict lappend v7 "$x $y" $rect
+          }
+        }
+      }
+    }
+    # The end cuts of each V7 array need M7 at least 11 nm beyond them, up and down:
+    # a band of 11 nm under the lowest cut and over the highest one, as wide as the
+    # cuts, must lie inside one M7 shape centred on them
+    dict for {origin cuts} $v7 {
+      incr arrays
+      set low [lindex [lsort -integer -index 1 $cuts] 0]
+      set high [lindex [lsort -integer -index 3 $cuts] end]
+      lassign $low x0 y0 x1
+      lassign $high - - - y1
+      foreach {b0 b1} [list [expr {$y0 - 11}] $y0 $y1 [expr {$y1 + 11}]] {
+        set covered 0
+        set key [expr {$x0 + $x1}]
+        foreach rect [expr {[dict exists $m7 $key] ? [dict get $m7 $key] : {}}] {
+          lassign $rect a0 c0 a1 c1
+          if {$a0 <= $x0 && $a1 >= $x1 && $c0 <= $b0 && $c1 >= $b1} {
+            set covered 1
+            break
+          }
+        }
+        if {!$covered} {
+          incr flush
+        }
+      }
+    }
+  }
+  return [list $tall $flush $arrays]
+}
+lassign [final_eco_stack_check] tall flush arrays
+puts "Grid: $arrays V7 arrays, $tall M6 pieces over 0.64 um, $flush end cuts without 11 nm of M7"
+lappend lines "grid_m6_over_0p64 $tall" "grid_v7_end_cuts_flush $flush" "grid_v7_arrays $arrays"
+if {$tall || $flush} {
+  flow_fail "the rebuilt stacks still break M6.W.2 ($tall) or V7.M7.EN.1 ($flush)"
+}
+
+# 2. to 4. Netlist edits, in an incremental global route so that only the changed
+# nets get new guides. The parasitics are read only now: global_connect above touches
+# every cell's supply pins, after which the session estimated every net from the
+# placement (u_lookup/clk at 185.2 ps against 324.0 ps on the wires).
+estimate_parasitics -placement
+read_spef -corner ss $spef
+est::set_parasitics_src placement
+set before [repair_snapshot]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -start_incremental
+
+# Latest arrival at a pin at SS in ps, rise or fall; empty where none
+proc final_eco_arrival {pin} {
+  set times {}
+  foreach property {arrival_max_rise arrival_max_fall} {
+    set time [get_property [get_pins $pin] $property]
+    if {[string is double -strict $time]} {
+      lappend times $time
+    }
+  }
+  return [expr {[llength $times] ? [tcl::mathfunc::max {*}$times] : ""}]
+}
+
+# Mean clock arrival of each partition copy: its clock pin's arrival and the mean
+# insertion inside it that its own views give at SS
+proc final_eco_partition_means {} {
+  global partition_views
+  set means {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $partition_views $master]} continue
+    set file [dict get $partition_views $master]/clock_insertion_ss.txt
+    set report [open $file]
+    set text [read $report]
+    close $report
+    if {![regexp {ss_mean_ps ([0-9.]+)} $text -> inside]} {
+      flow_fail "no SS mean insertion in $file"
+    }
+    # The clock pin's early arrival: against flat timing's mean this reads
+    # lk_in_kind[3] 11 ps late, where the late arrival reads it 34 ps early
+    set name [$inst getName]
+    set clock [get_property [get_pins $name/clk] arrival_min_rise]
+    if {![string is double -strict $clock]} {
+      flow_fail "no clock arrival at $name/clk"
+    }
+    dict set means $name [expr {$clock + $inside}]
+    puts [format "Input budget: %s mean clock %.1f ps (clock pin %.1f ps)" $name [dict get $means $name] $clock]
+  }
+  return $means
+}
+
+# The partition inputs whose latest arrival lies beyond the budget less the margin,
+# as a dict of pin and offset from the copy's mean clock in ps
+proc final_eco_late_inputs {means} {
+  global input_budget_ps input_margin_ps
+  set late {}
+  dict for {name mean} $means {
+    foreach pin [get_pins $name/*] {
+      if {[get_property $pin direction] ne "input"} continue
+      set port [get_property $pin lib_pin_name]
+      if {$port eq "clk" || [regexp {^scan_} $port]} continue
+      set arrival [final_eco_arrival [get_full_name $pin]]
+      if {$arrival eq ""} continue
+      set offset [expr {$arrival - $mean}]
+      if {$offset > $input_budget_ps - $input_margin_ps} {
+        dict set late [get_full_name $pin] $offset
+      }
+    }
+  }
+  return $late
+}
+
+# The masters that a cell may take: the same function in the same or a larger
+# drive, in any flavour, as the kit's names give them (INVx1_ASAP7_75t_R,
+# BUFx12f_ASAP7_75t_L, SDFHx1_ASAP7_75t_L); registers only among the SDFH drives
+proc final_eco_candidates {master} {
+  global kit_dont_use kit_flavors
+  if {![regexp {^(.*x)(\d+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> stem drive fast flavor]} {
+    return {}
+  }
+  set candidates {}
+  foreach lib_cell [get_lib_cells */${stem}*_ASAP7_75t_*] {
+    set name [get_name $lib_cell]
+    if {![regexp "^[string map {. \\.} $stem](\\d+)(f?)_ASAP7_75t_(\[A-Z\]+)\$" $name -> size f kind]} continue
+    if {$size < $drive || $kind ni $kit_flavors || $name eq $master} continue
+    if {![string match SDFH* $stem]} {
+      set barred 0
+      foreach pattern $kit_dont_use {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {$barred} continue
+    }
+    lappend candidates $name
+  }
+  return [lsort -unique $candidates]
+}
+
+# Size the cells of the latest path into one pin, one cell at a time from the pin
+# back to the launching register, keeping each master that brings the pin's arrival
+# down by at least 1 ps; returns the cells resized
+proc final_eco_size_path {pin} {
+  set resized {}
+  set ends [find_timing_paths -to [get_pins $pin] -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return {}
+  }
+  set cells {}
+  foreach point [get_property [lindex $ends 0] points] {
+    set point_pin [get_property $point pin]
+    if {[get_property $point_pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $point_pin]
+    if {[get_property $cell is_hierarchical]} continue
+    set name [get_full_name $cell]
+    if {[string match htree_* $name] || [string match clk* $name] || [string match delaybuf* $name]} continue
+    lappend cells $name
+  }
+  foreach name [lreverse $cells] {
+    set master [get_property [get_cells $name] ref_name]
+    set best $master
+    set best_time [final_eco_arrival $pin]
+    foreach candidate [final_eco_candidates $master] {
+      replace_cell $name $candidate
+      set time [final_eco_arrival $pin]
+      if {$time < $best_time - 1.0} {
+        set best $candidate
+        set best_time $time
+      }
+    }
+    replace_cell $name $best
+    if {$best ne $master} {
+      puts [format "Input budget: %s from %s to %s, %s at %.1f ps" $name $master $best $pin $best_time]
+      lappend resized $name
+    }
+  }
+  return $resized
+}
+
+# Drivers over 90% of the kit's 320 ps slew limit at SS take the master of their
+# function that drives their net fastest. The repair rounds left u_west.g114/Y at
+# 337.6 ps (rise; 246.3 ps fall), a net that they did not change (run record
+# top-eco-guides); 99 drivers stand over 70% of the limit.
+proc final_eco_pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+proc final_eco_slow_drivers {limit_ps} {
+  set slow {}
+  foreach pin [get_pins -hierarchical */* -filter "direction == output"] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(mtr_|fakeram)} [get_property $cell ref_name]]} continue
+    if {[final_eco_pin_slew $pin] > $limit_ps} {
+      dict set slow [get_full_name $pin] [get_full_name $cell]
+    }
+  }
+  return $slow
+}
+sta::worst_slack_cmd max
+set slow [final_eco_slow_drivers 288.0]
+puts "Slew: [dict size $slow] driver pins over 288 ps at SS: [dict keys $slow]"
+if {[dict size $slow] > 60} {
+  flow_fail "[dict size $slow] driver pins over 288 ps at SS, more than this stage routes again"
+}
+set sized_up 0
+dict for {pin name} $slow {
+  set master [get_property [get_cells $name] ref_name]
+  set best $master
+  set best_slew [final_eco_pin_slew [get_pins $pin]]
+  foreach candidate [final_eco_candidates $master] {
+    replace_cell $name $candidate
+    set slew [final_eco_pin_slew [get_pins $pin]]
+    if {$slew < $best_slew - 1.0} {
+      set best $candidate
+      set best_slew $slew
+    }
+  }
+  replace_cell $name $best
+  if {$best ne $master} {
+    puts [format "Slew: %s from %s to %s, %s at %.1f ps" $name $master $best $pin $best_slew]
+    incr sized_up
+  }
+}
+set slow_after [final_eco_slow_drivers 288.0]
+lappend lines "slew_over_288ps_before [dict size $slow]" "slew_drivers_sized_up $sized_up" \
+  "slew_over_288ps_after [dict size $slow_after]"
+
+set means [final_eco_partition_means]
+set late [final_eco_late_inputs $means]
+lappend lines "inputs_over_budget_before [dict size $late]"
+dict for {pin offset} $late {
+  puts [format "Input budget: %s at %.1f ps from its copy's mean clock, before" $pin $offset]
+}
+set budget_resized 0
+foreach pass {1 2} {
+  set late [final_eco_late_inputs $means]
+  if {![dict size $late]} break
+  foreach pin [dict keys $late] {
+    incr budget_resized [llength [final_eco_size_path $pin]]
+  }
+}
+set late [final_eco_late_inputs $means]
+dict for {pin offset} $late {
+  puts [format "Input budget: %s at %.1f ps from its copy's mean clock, after" $pin $offset]
+}
+lappend lines "input_cells_resized $budget_resized" "inputs_over_budget_after [dict size $late]"
+
+# 4. Setup at SS. The cells of the paths under the margin take the SLVT flavour of
+# their master where its footprint and pins are the same as the old one's, so that
+# their wires stay; then a net on such a path whose wire alone takes over 40 ps gets
+# a repeater halfway between its driver and the centre of its loads, and the
+# flavour pass runs again. On the released top the first pass took setup at SS from
+# -58.3 to -17.3 ps, and the rest lay on one 88 um net (net7252, 82.3 ps of wire)
+# from wire7363 to the tick multiplexers (run record top-final-eco).
+proc final_eco_same_footprint {a b} {
+  set db [ord::get_db]
+  set ma [$db findMaster $a]
+  set mb [$db findMaster $b]
+  if {$ma eq "NULL" || $mb eq "NULL" || [$ma getWidth] != [$mb getWidth] || [$ma getHeight] != [$mb getHeight]} {
+    return 0
+  }
+  foreach ta [$ma getMTerms] {
+    set tb [$mb findMTerm [$ta getName]]
+    if {$tb eq "NULL"} {
+      return 0
+    }
+    foreach side {a b} term [list $ta $tb] {
+      set boxes_$side {}
+      foreach mpin [$term getMPins] {
+        foreach shape [$mpin getGeometry] {
+          lappend boxes_$side [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    if {[lsort $boxes_a] ne [lsort $boxes_b]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Returns the names of the cells swapped
+proc final_eco_setup_flavour {margin_ps passes} {
+  set swapped {}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set ends [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count 500 -endpoint_path_count 1]
+    set count 0
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $master -> base flavor] || $flavor eq "SL"} continue
+        set target ${base}_ASAP7_75t_SL
+        if {![final_eco_same_footprint $master $target]} continue
+        replace_cell [get_full_name $cell] $target
+        lappend swapped [get_full_name $cell]
+        incr count
+      }
+    }
+    puts [format "Setup flavour: pass %d, %d endpoints under %.1f ps, %d cells to SLVT, worst %.1f ps" \
+      $pass [llength $ends] $margin_ps $count [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    if {!$count} break
+  }
+  return $swapped
+}
+
+# Returns the repeaters added
+proc final_eco_long_wires {delay_ps} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    set previous ""
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set time [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "input" && [get_property [lindex $previous 0] direction] eq "output"
+          && $time - [lindex $previous 1] > $delay_ps} {
+        dict set nets [get_full_name [get_nets -of_objects $pin]] [get_full_name [lindex $previous 0]]
+      }
+      set previous [list $pin $time]
+    }
+  }
+  set added {}
+  dict for {name driver} $nets {
+    set net [$block findNet $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    regexp {^(.*)/[^/]+$} $driver -> driver_name
+    set box [[$block findInst $driver_name] getBBox]
+    set x [expr {(([$box xMin] + [$box xMax]) / 2 + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2.0 / $dbu}]
+    set y [expr {(([$box yMin] + [$box yMax]) / 2 + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2.0 / $dbu}]
+    set before [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set buffer final_eco_repeater_[llength $added]
+    # insert_buffer stops here on the read parasitics (EST-0104), so the repeater is
+    # put in by hand, as the clock tree's delay stages are
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+    set inst [odb::dbInst_create $block $master $buffer]
+    $inst setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] [expr {round($y * $dbu) - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${buffer}_net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    puts [format "Setup repeater: %s on %s from %s at (%.1f, %.1f) um, worst %.1f to %.1f ps" $buffer $name $driver \
+      $x $y $before [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    lappend added $buffer
+  }
+  return $added
+}
+
+set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+set flavoured [final_eco_setup_flavour $setup_margin_ps 6]
+set repeaters [final_eco_long_wires 40.0]
+if {[llength $repeaters]} {
+  lappend flavoured {*}[final_eco_setup_flavour $setup_margin_ps 6]
+}
+set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
+lappend lines [format "setup_ss_before_ps %.1f" $setup_before] "setup_cells_to_slvt [llength [lsort -unique $flavoured]]" \
+  "setup_repeaters [llength $repeaters]" [format "setup_ss_after_ps %.1f" $setup_after]
+
+# Legalize the changed cells alone and give their nets guides
+# A cell that only changed flavour keeps its place and wires
+set changes [repair_changes $before]
+set changed {}
+set flavour_only 0
+foreach inst [concat [dict get $changes added] [dict get $changes resized]] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [final_eco_same_footprint [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]} {
+    incr flavour_only
+    continue
+  }
+  lappend changed $inst
+}
+lappend lines "cells_flavour_only $flavour_only"
+repair_legalize $changed
+top_check_sides
+foreach kind {added resized rewired} {
+  lappend lines "cells_${kind} [llength [dict get $changes $kind]]"
+}
+file delete $reports/congestion_$stage_out.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_$stage_out.rpt
+if {[file exists $reports/congestion_$stage_out.rpt] && [file size $reports/congestion_$stage_out.rpt] > 0} {
+  flow_fail "incremental global routing left overflow, see $reports/congestion_$stage_out.rpt"
+}
+
+# Route the whole design again in detail on its guides, as the repair rounds do.
+# Routing only the changed nets among the kept wires left 772 markers after three
+# rounds, shorts between the rerouted and the kept nets (run record top-final-eco),
+# as it did in the repair rounds before (run record top-eco-route).
+set cleared 0
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  flow_fail "[llength $unguided] nets have no guides: [lrange $unguided 0 19]"
+}
+puts "Route: wires of $cleared nets removed, every net keeps its guides"
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# The routes write their marker reports in a folder of their own, so that the repair
+# stage's report, an input of the fix stage, stays as it was
+set reports $build/reports/final_eco
+file mkdir $reports
+file delete $reports/eco_drc.rpt
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/logs/final_eco_maze.log \
+  -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  if {[regexp {Pin (\S+) does not have access point} $log -> pin]} {
+    flow_fail "detailed routing stopped: no access point on $pin (DRT-1231)"
+  }
+  flow_fail "detailed routing stopped: $message"
+}
+lassign [repair_markers $reports/eco_drc.rpt] markers marked
+puts "Route: $markers markers after the route of the whole design"
+set markers_route $markers
+if {$markers} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  repair_destroy_wires $marked
+  set markers [repair_route]
+}
+set reports $build/reports
+lappend lines "nets_rerouted $cleared" "route_drc_markers_full $markers_route" "route_drc_markers $markers"
+
+# Setup on the new wires: the routed top is extracted in a session of its own, and
+# the cells of the paths under the margin take the SLVT flavour again, which keeps
+# their wires
+flow_save ${stage_out}_routed
+read_spef -corner ss [repair_extract ${stage_out}_routed]
+set setup_routed [expr {[sta::worst_slack_cmd max] * 1e12}]
+set flavoured_routed [final_eco_setup_flavour $setup_margin_ps 6]
+set setup_final [expr {[sta::worst_slack_cmd max] * 1e12}]
+lappend lines [format "setup_ss_routed_ps %.1f" $setup_routed] "setup_cells_to_slvt_routed [llength [lsort -unique $flavoured_routed]]" \
+  [format "setup_ss_final_ps %.1f" $setup_final]
+
+global_connect
+foreach inst $untouchable {
+  if {[$block findInst [$inst getName]] ne "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
+flow_check_supplies
+flow_save $stage_out
+
+lappend lines "runtime_${stage_out}_s [expr {[clock seconds] - $started}]"
+set out [open $reports/$stage_out.rpt w]
+puts $out [join $lines \n]
+close $out
+puts [join $lines \n]

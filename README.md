@@ -71,12 +71,23 @@ In two rounds, the second on the first one's extraction, and with far clock
 leaf drivers moved onto their registers, the repaired top routes clean, passes
 LVS, meets hold at SS, TT and FF and passes its clock checks (clock-pin slew
 47.5 ps, `clk` port skew 41.3 ps); setup is -58.3 ps at SS (release: -108.1)
-and one pin misses the slew limit by 17.6 ps (release: 124 pins). This repaired top is the flow's
-result, and the top's timing figures below come from it.
+and one pin misses the slew limit by 17.6 ps (release: 124 pins).
 
-The design is not signed off. Both partitions give SIGNOFF PASS; the top does
-not, and each of its misses stands in `signoff/pending` with its figure and
-cause. The hand-off views are built with `make handoff HANDOFF_DRAFT=1`, which
+A final ECO on that routed top now feeds the fill stage (`make top-final-eco`,
+run record top-final-eco): it builds the grid's via stacks again with split V5
+and V6 cuts and M7 end patches, sizes the two slow west-strip drivers and the
+paths into partition inputs that were later than their budget, moves 94 cells
+of the failing setup paths to SLVT and adds one repeater on the 88 um spine net
+that the rest shared, and routes the whole design again on the kept guides (0
+markers). Its top signs off OPEN with only the static IR drop open: setup
++17.2 ps at SS, hold met at every corner, no slew miss, DRC, routing and LVS
+clean. This is the flow's result, and the top's figures below come from it.
+
+The design is not signed off. Both partitions give SIGNOFF PASS; the top gives
+SIGNOFF OPEN, with the static IR drop (5.71% and 6.81% against 2%) in
+`signoff/pending`; flat hold at FF, the clock's insertion and skew and one
+H-tree net miss the project's own checks. Each miss stands in
+`signoff/pending` with its figure and cause. The hand-off views are built with `make handoff HANDOFF_DRAFT=1`, which
 marks the top DRAFT in the manifest.
 
 ## Status
@@ -84,17 +95,17 @@ marks the top DRAFT in the manifest.
 The RTL is frozen. The top's floorplan was redesigned at its west end (run
 record top-floorplan-west); its global route has no overflow and its detailed
 routing converges to zero markers. The repair after routing feeds the fill
-stage and routes clean (run record top-eco-guides), so the top's routing, LVS,
-hold and clock checks pass. What is open at the top is setup at SS (-58.3 ps,
-long spine nets that the repair's own route lays on the lower layers), one
-slew miss on a west-strip net, the static IR drop, the two DRC rules of the grid's via stacks, the
-clock's insertion and skew across the levels, and the checks listed below.
+stage and routes clean (run record top-eco-guides), and the final ECO after it
+(run record top-final-eco) closes setup, slew and the grid's two DRC rules.
+Every sign-off check of the top passes but the static IR drop. Open across the
+levels are flat hold at FF on one meter's outputs and the partitions' early
+outputs, the clock's insertion and skew, and one H-tree net off M6 and M7.
 
 | level | outline (um) | standard-cell utilization |
 |---|---|---|
 | `mtr_meter` | 139.5 x 67.5 | 60.0% routed |
 | `mtr_lookup` | 97.5 x 149.04 | 25.9% routed (bounded by its 11 macros) |
-| `mtr_top` | 399.6 x 152.28 (60,851 um2, goal at most 61,000) | 56.7% of the top's rows, routed and repaired |
+| `mtr_top` | 399.6 x 152.28 (60,851 um2, goal at most 61,000) | 56.8% of the top's rows, routed, repaired and after the final ECO |
 
 Utilization is `make targets`' figure: standard-cell area over the level's rows.
 
@@ -102,8 +113,8 @@ Utilization is `make targets`' figure: standard-cell area over the level's rows.
 
 The partitions' figures come from the release run (run record release-1.0) on
 commit 2e858c4, repeated on a rebuild (run record top-eco-route). The
-top's figures and those across the levels come from run record top-eco-guides
-on the commit that adds its last section, the repaired top signed off with `signoff run` and checked
+top's figures and those across the levels come from run record top-final-eco
+on the commit that adds it, the top after its final ECO signed off with `signoff run` and checked
 with `make flat-timing`, `make clock-insertion` and the other scripts named in
 the table; that run was not one `make signoff` command. The SRAMs have a
 typical view only, so every slack that touches them is an estimate.
@@ -112,25 +123,25 @@ typical view only, so every slack that touches them is an estimate.
 |---|---|---|---|
 | Throughput, random meters, a fifth on eight hot meters | at least 0.9 per cycle | 0.999 | bench `test=workload`, sign-off runs |
 | Latency, acceptance to `verdict_valid`, idle block | at most 30 cycles | 25 | bench `test=workload`, sign-off runs |
-| Sign-off verdict | SIGNOFF PASS | meter PASS, lookup PASS, top OPEN (ir, drc, slack, electrical) | sign-off runs |
-| Setup, routed, worst mode and corner | 0 ps | meter +21.9, lookup +62.4, top -58.3 ps (SS, 39 endpoints) | sign-off runs |
-| Hold, routed | 0 ps | meter +9.4, lookup +7.3, top +25.8 (SS), +17.1 (TT), +9.3 ps (FF) | sign-off runs |
-| Slew | 320 ps | partitions pass; top 1 pin over at SS, 337.6 ps (`u_west.g114/Y`) | sign-off runs |
-| Port skew in a partition | at most 47 ps | meter 14.3, lookup 35.8, top 41.3 ps (`clk`, SS); top clock-pin slew 47.5 ps at TT (at most 60) | sign-off runs |
-| DRC, LVS, routing | clean | clean at both partitions; top routing and LVS clean after the repair, DRC open on two rules of the grid's via stacks (M6.W.2 446, V7.M7.EN.1 32); stacks split into single cuts cleared both on a trial build whose route then kept 10 markers, so the split was not taken (run record top-eco-grid) | sign-off runs |
-| Static IR drop | 1% per partition, 2% top | meter 0.55%, lookup 0.86%; top VDD 5.64%, VSS 6.66% | sign-off runs |
+| Sign-off verdict | SIGNOFF PASS | meter PASS, lookup PASS, top OPEN (ir; 28 checks passed) | sign-off runs |
+| Setup, routed, worst mode and corner | 0 ps | meter +21.9, lookup +62.4, top +17.2 ps (SS) | sign-off runs |
+| Hold, routed | 0 ps | meter +9.4, lookup +7.3, top +23.9 (SS), +13.5 (TT), +5.8 ps (FF) | sign-off runs |
+| Slew | 320 ps | every level passes | sign-off runs |
+| Port skew in a partition | at most 47 ps | meter 14.3, lookup 35.8 ps; the top's clock checks pass | sign-off runs |
+| DRC, LVS, routing | clean | clean at every level; the top's DRC on two draws of 128 of its 640 windows (default and `--seed 2`) | sign-off runs |
+| Static IR drop | 1% per partition, 2% top | meter 0.55%, lookup 0.86%; top VDD 5.71%, VSS 6.81% | sign-off runs |
 | Outline of the top | at most 61,000 um2 | 60,851 um2 | sign-off run |
 | Cells at synthesis | meter 20,000 (ceiling 40,000), lookup 19,000 (38,000), top 13,000 (26,000) | meter 20,151, lookup 6,607, top 18,542 | sign-off runs |
 | Partition utilization | start at 54% | meter 60.0%, lookup 25.9% routed | `make targets` |
 | Plain channels between partitions | at most 12 um | 11.904 um west, 5.130 um central | `make targets LEVEL=mtr_top` |
-| SLVT share of cells | at most 35% | meter 16.1%, lookup 11.3%, top 12.1% | `make targets` |
-| Hold cells, share of cell area | under 10% | meter 6.26%, lookup 9.22%, top 5.52% | `make targets` |
+| SLVT share of cells | at most 35% | meter 16.1%, lookup 11.3%, top 12.6% | `make targets` |
+| Hold cells, share of cell area | under 10% | meter 6.26%, lookup 9.22%, top 5.51% | `make targets` |
 | Mutants caught | 85% at the partition | meter 100%, lookup 90% of the draw; top 96.7% (29 of 30), control 95% | sign-off runs |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both partitions; top 100% and 100% | sign-off runs |
-| Insertion delay | at most 595 ps, 714 ps through the divider | `clk` 612.5 ps at a top register (lookup SRAMs 607.7 ps), `axi_clk` 533.2 ps at SS | `make clock-insertion` |
-| Skew across both levels | at most 100 ps | `clk` 197.5 ps at SS, 149.6 ps at FF (5% OCV included; hold into the divider +19.0 and +4.6 ps); `axi_clk` 86.5 ps | `make clock-insertion` |
-| Flat timing, 5% OCV | closed | every boundary path meets setup and hold at SS; at FF `u_meter3`'s outputs miss hold by 0.8 ps; 9 budget misses at SS (`lk_in_kind`, `lk_in_tenant[3]`, the meters' `rst_n` late) and 47 early outputs at FF | `make flat-timing` |
-| H-tree on M6 and M7 | no trunk off them | `clk_root` 52.7 um on M2 to M5 (5.0 allowed) | `make top-htree-layers` |
+| Insertion delay | at most 595 ps, 714 ps through the divider | `clk` 611.7 ps at a dispatch FIFO register, `axi_clk` 533.5 ps at SS | `make clock-insertion` |
+| Skew across both levels | at most 100 ps | `clk` 200.1 ps at SS, 154.2 ps at FF (5% OCV included; hold into the divider +17.7 and +3.4 ps); `axi_clk` 85.9 ps | `make clock-insertion` |
+| Flat timing, 5% OCV | closed | passes at SS (every boundary path and port budget); at FF `u_meter3`'s outputs miss hold by 8.3 ps and 45 partition outputs leave earlier than their 48 ps budget | `make flat-timing` |
+| H-tree on M6 and M7 | no trunk off them | `clk_root` 52.1 um on M2 to M5 (5.0 allowed) | `make top-htree-layers` |
 | Scan shift through every chain | every chain returns its pattern | all 12 chains of the repaired, routed top with both partitions in place, and both partitions alone (16 passed, 0 failed) | `make scan-shift` |
 | Four-state reset simulation | no control output unknown | passes | `make reset-sim` |
 
@@ -144,8 +155,9 @@ typical view only, so every slack that touches them is an estimate.
 | `mtr_meter` routed | runs/mtr_meter-routed.png |
 | `mtr_lookup` routed | runs/mtr_lookup-routed.png |
 | `mtr_top` routed without repair (release 1.0), as streamed | runs/mtr_top-routed.png (partitions drawn as grey blocks, the top's M3 to M7) |
-| `mtr_top` routed, repaired in the flow, as streamed | runs/top-eco-guides-routed.png (run record top-eco-guides) |
+| `mtr_top` routed, repaired in the flow before the final ECO, as streamed | runs/top-eco-guides-routed.png (run record top-eco-guides) |
 | `mtr_top` routed after an earlier repair, not kept | runs/top-eco-route-routed.png (run record top-eco-route) |
+| `mtr_top` routed after the final ECO (the flow's result), as streamed | runs/top-final-eco-routed.png (run record top-final-eco) |
 
 ## Repository
 
@@ -183,7 +195,8 @@ it.
 | `make meter-final`, `make lookup-final` | a partition through clock tree, routing, repair after routing, fill, GDS and its timing views |
 | `make top-final` | the top to GDS, with the partitions' layouts merged and each copy's box checked |
 | `make top-eco` | the top's repair after routing in two rounds: edit sessions at SS, TT and FF, then the whole design routed again in detail on the routing stage's guides |
-| `make top-fix` | the signal nets named by the last routing markers of the repaired top, routed again; the fill stage reads its database |
+| `make top-fix` | the signal nets named by the last routing markers of the repaired top, routed again |
+| `make top-final-eco` | the final ECO on the routed top: the grid's stacks with split cuts, slow drivers, late partition inputs, SLVT and one repeater on failing setup paths, and the whole design routed again on its guides; the fill stage reads its database |
 | `make scan-in-proof` | proves on the routed netlists that every `scan_in` reaches only SI pins, which the functional constraints' exception needs |
 | `make mutant-proof` | proves the window entry's surviving reset mutant equivalent (`make mutant-proof-fail` shows it failing where it must) |
 | `make signoff` | every level rebuilt and signed off, and the project's scripts, with one summary |
