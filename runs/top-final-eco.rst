@@ -129,5 +129,7 @@ Open
   routed top); the ECO does not touch the clock tree.
 - ``clk_root`` keeps its guides on M2 to M5 near the root.
 
-Not run: the partitions' flows and sign-off (unchanged), ``make signoff`` as
-one command, the reset simulation and the scan-in proof on this build.
+``make scan-in-proof`` on this build: PASS, 12 ``scan_in`` ports reach 12
+scan flop SI pins only. Not run: the partitions' flows and sign-off
+(unchanged), ``make signoff`` as one command, and the reset simulation (RTL
+unchanged).
