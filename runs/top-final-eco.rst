@@ -80,7 +80,7 @@ Figures
      - none over
    * - sign-off, DRC beyond a stock block's rules
      - M6.W.2 446, V7.M7.EN.1 32
-     - none, on the default draw of 128 of 640 windows and on ``--seed 2``
+     - none, on the default draw of 128 of 640 windows and on ``--seed 2`` and ``--seed 3`` (up to 384 windows, drawn apart)
    * - sign-off, routing and LVS
      - clean
      - clean

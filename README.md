@@ -128,7 +128,7 @@ typical view only, so every slack that touches them is an estimate.
 | Hold, routed | 0 ps | meter +9.4, lookup +7.3, top +23.9 (SS), +13.5 (TT), +5.8 ps (FF) | sign-off runs |
 | Slew | 320 ps | every level passes | sign-off runs |
 | Port skew in a partition | at most 47 ps | meter 14.3, lookup 35.8 ps; the top's clock checks pass | sign-off runs |
-| DRC, LVS, routing | clean | clean at every level; the top's DRC on two draws of 128 of its 640 windows (default and `--seed 2`) | sign-off runs |
+| DRC, LVS, routing | clean | clean at every level; the top's DRC on three draws of 128 of its 640 windows (default, `--seed 2`, `--seed 3`) | sign-off runs |
 | Static IR drop | 1% per partition, 2% top | meter 0.55%, lookup 0.86%; top VDD 5.71%, VSS 6.81% | sign-off runs |
 | Outline of the top | at most 61,000 um2 | 60,851 um2 | sign-off run |
 | Cells at synthesis | meter 20,000 (ceiling 40,000), lookup 19,000 (38,000), top 13,000 (26,000) | meter 20,151, lookup 6,607, top 18,542 | sign-off runs |
