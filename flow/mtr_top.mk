@@ -204,7 +204,7 @@ top-fix: $(TOP_BUILD)/11_fix.odb
 # Final ECO on the routed top: the grid's stacks with split cuts, drivers over 90%
 # of the slew limit, and the paths into partition inputs later than their budget
 $(TOP_BUILD)/11_final_eco.stamp: $(TOP_BUILD)/11_fix.odb top-always
-	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/final_eco.tcl $(TOP_FLOW)/final_eco_hold.tcl $(TOP_FLOW)/final_eco_clock.tcl flow/common/repair.tcl $(TOP_COMMON) $(TOP_VIEWS))
+	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/final_eco.tcl flow/common/repair.tcl $(TOP_COMMON) $(TOP_VIEWS))
 
 $(TOP_BUILD)/11_final_eco.odb: $(TOP_BUILD)/11_final_eco.stamp
 	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/final_eco.tcl)

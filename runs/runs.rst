@@ -255,6 +255,24 @@ area with utilization over the rows left after macros and halos.
      - 0
      - 0
      - 4,203.4 um2
+   * - top-final-eco-hold, run 1 (delay cells at FF), not kept
+     - mtr_top
+     - final ECO, route of the whole design
+     - +12.3
+     - not read
+     - not read
+     - 0
+     - 2 markers
+     - not read
+   * - top-final-eco-hold, run 2 (delay cells, balance stages, root guides), stopped
+     - mtr_top
+     - final ECO, route of the whole design, window re-route
+     - not reached
+     - not reached
+     - not read
+     - 0
+     - 3, then 92 markers
+     - not read
 
 Hold in the placement rows is before any hold repair, where the partitions'
 misses come from their -40 ps minimum input delay with ideal clocks. Rows from
@@ -307,3 +325,7 @@ Records
   drivers, late partition inputs, SLVT and one repeater on failing setup
   paths, the whole design routed again on its guides); its top signs off OPEN
   with only the static IR drop open.
+- top-final-eco-hold: the final ECO with delay cells at FF on the paths that
+  partitions launch, the balance stages ahead of the latest clock gates taken
+  out and ``clk_root``'s guides moved to M6 and M7; both runs' routes left
+  markers in the spine at x 169 um, so neither was kept.

@@ -1,7 +1,7 @@
 # Top final ECO on the routed, repaired top
 #
-# Edits that the repair rounds leave to a last scripted stage (run records
-# top-final-eco and top-final-eco-hold):
+# Four edits that the repair rounds leave to a last scripted stage (run record
+# top-final-eco):
 # 1. The grid's via stacks from M8 down to the M5 straps are built again with their
 #    V5 and V6 cuts as single vias, which splits the stacks' M6 pieces (M6.W.2), and
 #    each V7 array gets an M7 patch past its end cuts (V7.M7.EN.1). Only the stacks
@@ -11,19 +11,12 @@
 #    after the partition's mean clock are sized up, cell by cell, at SS.
 # 4. Cells of failing setup paths take the SLVT flavour of their master, which keeps
 #    their wires, and a net whose wire alone takes over 40 ps gets a repeater.
-# 5. The local tree's balance stage ahead of each clock gate whose registers arrive
-#    later than the insertion limit less a margin comes out.
-# 6. Top register inputs whose hold at FF, on the partitions' views, lies under a
-#    margin on paths from a partition, or under a floor on any other path once the
-#    stages of 5. are out, get a delay cell (final_eco_hold.tcl, a session at FF).
-# 7. The H-tree's root net gets its guides off M2 to M5 away from its cells.
 # The changed cells are legalized alone, their nets get guides among the kept ones,
 # the whole design is routed again in detail on the guides, and the flavour pass
 # runs again on the new wires.
 
 source $::env(FLOW_ROOT)/flow/mtr_top/setup.tcl
 source $::env(FLOW_ROOT)/flow/common/repair.tcl
-source $::env(FLOW_ROOT)/flow/mtr_top/final_eco_clock.tcl
 set ::clock_tree_built 1
 set started [clock seconds]
 set stage_in 11_fix
@@ -38,11 +31,6 @@ set lines {}
 # 423.4 against 412.5 ps, run record top-eco-guides)
 set input_budget_ps 300.0
 set input_margin_ps 15.0
-
-# Insertion limit of clk (Specification, Clock tree), and the part of it that this
-# stage keeps free for the route of the whole design that follows
-set insertion_limit_ps 595.0
-set insertion_margin_ps 7.0
 
 # Open the routed top at SS with the parasitics of its wires, extracted in a
 # session of its own
@@ -553,82 +541,6 @@ set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
 lappend lines [format "setup_ss_before_ps %.1f" $setup_before] "setup_cells_to_slvt [llength [lsort -unique $flavoured]]" \
   "setup_repeaters [llength $repeaters]" [format "setup_ss_after_ps %.1f" $setup_after]
 
-# 5. Clock insertion. The clock tree stage balanced the top's groups of registers
-# on placement estimates; on the routed top the dispatch FIFO's gated trees came out
-# latest, 587 to 612 ps at SS against the 595 ps limit. Each clock gate whose
-# latest register lies beyond the limit less the margin loses the balance stage
-# right ahead of it. On the released top's database, taking out the stages of the
-# 17 gates over 590 ps read the latest register at 599.2 ps (the next gates up),
-# setup at SS +17.2 to +22.0 ps, hold at SS +23.9 to +12.6 ps and at FF unchanged at
-# +5.8 ps, since the entries' paths mostly run between entries that move together
-# (run record top-final-eco-hold).
-set late_stages [final_eco_late_gate_stages [expr {$insertion_limit_ps - $insertion_margin_ps}]]
-set latest_before [tcl::mathfunc::max {*}[dict values $late_stages] 0.0]
-puts [format "Clock: %d balance stages ahead of gates later than %.1f ps at SS, latest %.1f ps" \
-  [dict size $late_stages] [expr {$insertion_limit_ps - $insertion_margin_ps}] $latest_before]
-lappend lines "clock_balance_stages_out [dict size $late_stages]" [format "clock_gated_latest_before_ps %.1f" $latest_before]
-
-# 6. Hold at FF on the paths that partitions launch: the session of final_eco_hold.tcl
-# takes the same balance stages out and lists a delay cell for each top register
-# input under its margin on the views, and they go in here, beside their registers,
-# each input keeping setup at SS above this level's margin
-set hold_list $reports/${stage_out}_partition_hold.txt
-file delete $hold_list
-puts "Partition hold: FF session, log in $build/logs/${stage_out}_hold.log"
-if {[catch {exec env TOP_HOLD_DB=$build/$stage_in.odb TOP_HOLD_SPEF=$spef TOP_HOLD_LIST=$hold_list \
-      TOP_HOLD_REMOVE=[dict keys $late_stages] \
-      openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit $::env(FLOW_ROOT)/flow/mtr_top/final_eco_hold.tcl \
-      >& $build/logs/${stage_out}_hold.log}] || ![file exists $hold_list]} {
-  flow_fail "the FF hold session failed, see $build/logs/${stage_out}_hold.log"
-}
-foreach name [dict keys $late_stages] {
-  final_eco_remove_stage $name
-}
-set latest_after 0.0
-foreach inst [$block getInsts] {
-  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
-  set time [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-  if {[string is double -strict $time] && $time > $latest_after} {
-    set latest_after $time
-  }
-}
-puts [format "Clock: latest top register at %.1f ps at SS with the stages out" $latest_after]
-lappend lines [format "clock_top_latest_after_ps %.1f" $latest_after]
-set listing [open $hold_list]
-set partition_hold_count 0
-foreach line [split [read $listing] \n] {
-  if {[string match #* $line] || ![string length [string trim $line]]} continue
-  if {[llength $line] != 4 || ![regexp {^(.*)/(D|SI)$} [lindex $line 0] -> flop pin_name]} {
-    flow_fail "$hold_list: unparsed line '$line'"
-  }
-  lassign $line pin master
-  set flop_inst [$block findInst $flop]
-  if {$flop_inst eq "NULL"} {
-    flow_fail "$hold_list: no register $flop"
-  }
-  set name final_eco_hold_$partition_hold_count
-  incr partition_hold_count
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set box [$flop_inst getBBox]
-  $inst setLocation [$box xMin] [$box yMin]
-  $inst setPlacementStatus PLACED
-  set iterm [$flop_inst findITerm $pin_name]
-  set net [$iterm getNet]
-  set out [odb::dbNet_create $block ${name}_net]
-  $iterm disconnect
-  $iterm connect $out
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $out
-  set ends [find_timing_paths -to [get_pins $pin] -path_delay max -group_path_count 1 -endpoint_path_count 1]
-  set setup [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : ""}]
-  if {$setup eq "" || $setup < $setup_margin_ps} {
-    flow_fail "$pin: setup at SS $setup ps with the delay cell $master, under $setup_margin_ps ps"
-  }
-  puts [format "Partition hold: %s %s, setup at SS %.1f ps" $pin $master $setup]
-}
-close $listing
-lappend lines "partition_hold_cells $partition_hold_count"
-
 # Legalize the changed cells alone and give their nets guides
 # A cell that only changed flavour keeps its place and wires
 set changes [repair_changes $before]
@@ -654,65 +566,6 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 if {[file exists $reports/congestion_$stage_out.rpt] && [file size $reports/congestion_$stage_out.rpt] > 0} {
   flow_fail "incremental global routing left overflow, see $reports/congestion_$stage_out.rpt"
 }
-
-# 7. The H-tree's root net. The first global route gave clk_root guides on M2 to M5
-# away from its pins (x 142 to 146, 172 to 182 and 237 to 250 um), despite the
-# clock nets' M6 to M7 range, and every later route kept them: 52.1 um of its wire
-# lay off M6 and M7 (run record top-final-eco). Each of its guides on M2 to M5 that
-# does not touch one of its cells moves to M6 (M2, M4: horizontal, as M6) or M7
-# (M3, M5: vertical, as M7), which keeps every pair of guides that met by a via
-# on adjacent layers. The guides at its five cells keep every layer for the stacks.
-proc final_eco_htree_guides {name} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set net [$block findNet $name]
-  if {$net eq "NULL" || ![llength [$net getGuides]]} {
-    flow_fail "$name has no guides to move"
-  }
-  set cells {}
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    lappend cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set layer_map {M2 M6 M3 M7 M4 M6 M5 M7}
-  set guides {}
-  set moved 0
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    lassign $rect x0 y0 x1 y1
-    set at_cell 0
-    foreach cell $cells {
-      lassign $cell a b c d
-      if {$x0 <= $c && $x1 >= $a && $y0 <= $d && $y1 >= $b} {
-        set at_cell 1
-      }
-    }
-    set layer [[$guide getLayer] getName]
-    set via [[$guide getViaLayer] getName]
-    if {!$at_cell && [dict exists $layer_map $layer]} {
-      set layer [dict get $layer_map $layer]
-      incr moved
-    }
-    if {!$at_cell && [dict exists $layer_map $via]} {
-      set via [dict get $layer_map $via]
-    }
-    dict set guides [list $layer $via [$guide isConnectedToTerm] {*}$rect] 1
-  }
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  foreach key [dict keys $guides] {
-    lassign $key layer via term x0 y0 x1 y1
-    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0]
-    if {$term} {
-      $guide setIsConnectedToTerm 1
-    }
-  }
-  puts "H-tree: $name, $moved of its guides moved from M2 to M5 to M6 and M7, [dict size $guides] guides"
-  return $moved
-}
-lappend lines "htree_root_guides_moved [final_eco_htree_guides clk_root]"
 
 # Route the whole design again in detail on its guides, as the repair rounds do.
 # Routing only the changed nets among the kept wires left 772 markers after three
@@ -753,64 +606,10 @@ if {$failed} {
 lassign [repair_markers $reports/eco_drc.rpt] markers marked
 puts "Route: $markers markers after the route of the whole design"
 set markers_route $markers
-
-# The nets of every cell within a margin of a marker, and the nets that the markers
-# name. Routing again only the marked nets left the same 2 markers in three rounds
-# in this stage's first run with the delay cells (run record top-final-eco-hold):
-# a short on M2 and an M6 spacing to a grid stack in the spine at x 169 um, among
-# the entry trees' clock buffers, where the marked nets alone have no room to move.
-proc final_eco_window_nets {report margin_um} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set margin [expr {round($margin_um * $dbu)}]
-  set nets {}
-  set windows {}
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source [regexp -all -inline {net:(\S+)} $sources] {
-        if {[string match net:* $source]} continue
-        lappend nets [string map {\\ {}} $source]
-      }
-    }
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-      lappend windows [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
-        [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
-    }
-  }
-  close $file
-  if {[llength $windows] > 50} {
-    return [lsort -unique $nets]
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    foreach window $windows {
-      lassign $window a b c d
-      if {[$box xMin] <= $c && [$box xMax] >= $a && [$box yMin] <= $d && [$box yMax] >= $b} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend nets [$net getName]
-          }
-        }
-        break
-      }
-    }
-  }
-  return [lsort -unique $nets]
-}
-
 if {$markers} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
-  foreach margin_um {3.0 6.0} {
-    set window_nets [final_eco_window_nets $reports/eco_drc.rpt $margin_um]
-    set cleared_window [repair_destroy_wires $window_nets]
-    puts "Route: wires of $cleared_window nets within $margin_um um of the markers removed"
-    lappend lines "route_window_${margin_um}_nets $cleared_window"
-    set markers [repair_route]
-    if {!$markers} break
-  }
+  repair_destroy_wires $marked
+  set markers [repair_route]
 }
 set reports $build/reports
 lappend lines "nets_rerouted $cleared" "route_drc_markers_full $markers_route" "route_drc_markers $markers"

@@ -87,7 +87,12 @@ The design is not signed off. Both partitions give SIGNOFF PASS; the top gives
 SIGNOFF OPEN, with the static IR drop (5.71% and 6.81% against 2%) in
 `signoff/pending`; flat hold at FF, the clock's insertion and skew and one
 H-tree net miss the project's own checks. Each miss stands in
-`signoff/pending` with its figure and cause. The hand-off views are built with `make handoff HANDOFF_DRAFT=1`, which
+`signoff/pending` with its figure and cause. Delay cells at FF on the paths
+that partitions launch, the balance stages ahead of the latest clock gates
+taken out and `clk_root`'s guides moved to M6 and M7 were tried in the final
+ECO (run record top-final-eco-hold, scripts of commit fd644b0); both runs'
+routes of the whole design left markers in the spine at x 169 um, so the
+stage of run record top-final-eco stays, and so do its figures. The hand-off views are built with `make handoff HANDOFF_DRAFT=1`, which
 marks the top DRAFT in the manifest.
 
 ## Status
