@@ -155,7 +155,8 @@ Run 1's two markers: an M6 spacing between ``VSS`` and ``net6944`` at
 (168.87, 74.43) um. Run 2's three: shorts to ``VSS`` on M4 at (168.85, 72.35)
 um and to ``VDD`` on M6 at (169.07, 72.26) and (169.07, 72.29) um, from
 ``net3524`` and ``_05309_``. All lie in the spine at x 169 um, y 72 to 79 um,
-beside a grid stack, among the dispatch FIFO's entry-tree clock buffers
+beside a VDD stack of the grid (its M5 strap at x 169.03 to 169.15 um, with 16
+split V6 vias, each an M6 piece of 54 by 54 nm, between y 71.5 and 79.5 um), among the dispatch FIFO's entry-tree clock buffers
 (``clkbuf_4_2_0_u_dispatch.g_entry[0..4]``, ``clkload*``), its small logic and
 the entries' registers. The route of run record top-final-eco, on the same
 guides with 1 repeater and 24 resized cells fewer, ended with 0 markers; any
