@@ -202,22 +202,12 @@ $(TOP_BUILD)/11_fix.odb: $(TOP_BUILD)/11_fix.stamp
 top-fix: $(TOP_BUILD)/11_fix.odb
 
 # Final ECO on the routed top: the grid's stacks with split cuts, drivers over 90%
-# of the slew limit, the paths into partition inputs later than their budget, SLVT
-# and a repeater on setup paths, balance stages out ahead of the latest clock gates,
-# delay cells on hold paths from the partitions, the H-tree root's guides, and the
-# whole design routed again; then markers and setup on the new wires
-$(TOP_BUILD)/11_final_eco_full.stamp: $(TOP_BUILD)/11_fix.odb top-always
-	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/final_eco.tcl $(TOP_FLOW)/final_eco_hold.tcl $(TOP_FLOW)/final_eco_clock.tcl $(TOP_FLOW)/final_eco_procs.tcl flow/common/repair.tcl $(TOP_COMMON) $(TOP_VIEWS))
-
-$(TOP_BUILD)/11_final_eco_full.odb: $(TOP_BUILD)/11_final_eco_full.stamp
-	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/final_eco.tcl)
-	@cat $(@D)/reports/11_final_eco_full.rpt
-
-$(TOP_BUILD)/11_final_eco.stamp: $(TOP_BUILD)/11_final_eco_full.odb top-always
-	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/final_eco_route.tcl $(TOP_FLOW)/final_eco_procs.tcl flow/common/repair.tcl $(TOP_COMMON) $(TOP_VIEWS))
+# of the slew limit, and the paths into partition inputs later than their budget
+$(TOP_BUILD)/11_final_eco.stamp: $(TOP_BUILD)/11_fix.odb top-always
+	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/final_eco.tcl flow/common/repair.tcl $(TOP_COMMON) $(TOP_VIEWS))
 
 $(TOP_BUILD)/11_final_eco.odb: $(TOP_BUILD)/11_final_eco.stamp
-	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/final_eco_route.tcl)
+	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/final_eco.tcl)
 	@cat $(@D)/reports/11_final_eco.rpt
 
 .PHONY: top-final-eco

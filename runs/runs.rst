@@ -273,6 +273,15 @@ area with utilization over the rows left after macros and halos.
      - 0
      - 3, then 92 markers
      - not read
+   * - top-final-eco-blockages (run 2's edits, stack M6 blocked, two more routes), not kept
+     - mtr_top
+     - final ECO in two stages, GDS, sign-off
+     - +25.6
+     - 0
+     - +24.1 / +4.8
+     - 0
+     - 2, then 1 marker in the router's report (none in the saved wires; sign-off routing and LVS pass)
+     - not read
 
 Hold in the placement rows is before any hold repair, where the partitions'
 misses come from their -40 ps minimum input delay with ideal clocks. Rows from
@@ -329,3 +338,9 @@ Records
   partitions launch, the balance stages ahead of the latest clock gates taken
   out and ``clk_root``'s guides moved to M6 and M7; both runs' routes left
   markers in the spine at x 169 um, so neither was kept.
+- top-final-eco-blockages: the same edits with each grid stack's split M6
+  pieces covered by one blockage for the route, and the whole design routed
+  again with wider guides for marked nets; flat hold on ``u_meter3`` +1.9 ps
+  and clk insertion 597.8 ps, but hold into the divider's registers -5.1 ps at
+  FF, ``clk_root`` 61.6 um off M6 and M7, and one marker left in the router's
+  report, so not kept.

@@ -1,7 +1,7 @@
 # Top final ECO on the routed, repaired top
 #
-# Edits that the repair rounds leave to a last scripted stage (run records
-# top-final-eco and top-final-eco-hold):
+# Four edits that the repair rounds leave to a last scripted stage (run record
+# top-final-eco):
 # 1. The grid's via stacks from M8 down to the M5 straps are built again with their
 #    V5 and V6 cuts as single vias, which splits the stacks' M6 pieces (M6.W.2), and
 #    each V7 array gets an M7 patch past its end cuts (V7.M7.EN.1). Only the stacks
@@ -11,23 +11,12 @@
 #    after the partition's mean clock are sized up, cell by cell, at SS.
 # 4. Cells of failing setup paths take the SLVT flavour of their master, which keeps
 #    their wires, and a net whose wire alone takes over 40 ps gets a repeater.
-# 5. The local tree's balance stage ahead of each clock gate whose registers arrive
-#    later than the insertion limit less a margin comes out.
-# 6. Top register inputs whose hold at FF, on the partitions' views, lies under a
-#    margin on paths from a partition, or under a floor on any other path once the
-#    stages of 5. are out, get a delay cell (final_eco_hold.tcl, a session at FF).
-# 7. The H-tree's root net gets its guides off M2 to M5 away from its cells.
-# 8. The route of the whole design sees each grid stack's split M6 pieces as one
-#    blockage, and a net that a marker names after it gets wider guides there.
 # The changed cells are legalized alone, their nets get guides among the kept ones,
-# and the whole design is routed again in detail on the guides. The next stage
-# (final_eco_route.tcl) repairs any markers that the route leaves and runs the
-# flavour pass again on the new wires.
+# the whole design is routed again in detail on the guides, and the flavour pass
+# runs again on the new wires.
 
 source $::env(FLOW_ROOT)/flow/mtr_top/setup.tcl
 source $::env(FLOW_ROOT)/flow/common/repair.tcl
-source $::env(FLOW_ROOT)/flow/mtr_top/final_eco_clock.tcl
-source $::env(FLOW_ROOT)/flow/mtr_top/final_eco_procs.tcl
 set ::clock_tree_built 1
 set started [clock seconds]
 set stage_in 11_fix
@@ -42,13 +31,6 @@ set lines {}
 # 423.4 against 412.5 ps, run record top-eco-guides)
 set input_budget_ps 300.0
 set input_margin_ps 15.0
-
-# Insertion limit of clk (Specification, Clock tree), and the part of it that this
-# stage keeps free for the route of the whole design that follows: with 7 ps, 22
-# stages came out and the latest top register read 592.8 ps at SS before the route,
-# with the u_rob gates next in line at about 590 ps (run record top-final-eco-hold)
-set insertion_limit_ps 595.0
-set insertion_margin_ps 15.0
 
 # Open the routed top at SS with the parasitics of its wires, extracted in a
 # session of its own
@@ -440,6 +422,60 @@ lappend lines "input_cells_resized $budget_resized" "inputs_over_budget_after [d
 # flavour pass runs again. On the released top the first pass took setup at SS from
 # -58.3 to -17.3 ps, and the rest lay on one 88 um net (net7252, 82.3 ps of wire)
 # from wire7363 to the tick multiplexers (run record top-final-eco).
+proc final_eco_same_footprint {a b} {
+  set db [ord::get_db]
+  set ma [$db findMaster $a]
+  set mb [$db findMaster $b]
+  if {$ma eq "NULL" || $mb eq "NULL" || [$ma getWidth] != [$mb getWidth] || [$ma getHeight] != [$mb getHeight]} {
+    return 0
+  }
+  foreach ta [$ma getMTerms] {
+    set tb [$mb findMTerm [$ta getName]]
+    if {$tb eq "NULL"} {
+      return 0
+    }
+    foreach side {a b} term [list $ta $tb] {
+      set boxes_$side {}
+      foreach mpin [$term getMPins] {
+        foreach shape [$mpin getGeometry] {
+          lappend boxes_$side [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    if {[lsort $boxes_a] ne [lsort $boxes_b]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Returns the names of the cells swapped
+proc final_eco_setup_flavour {margin_ps passes} {
+  set swapped {}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set ends [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count 500 -endpoint_path_count 1]
+    set count 0
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $master -> base flavor] || $flavor eq "SL"} continue
+        set target ${base}_ASAP7_75t_SL
+        if {![final_eco_same_footprint $master $target]} continue
+        replace_cell [get_full_name $cell] $target
+        lappend swapped [get_full_name $cell]
+        incr count
+      }
+    }
+    puts [format "Setup flavour: pass %d, %d endpoints under %.1f ps, %d cells to SLVT, worst %.1f ps" \
+      $pass [llength $ends] $margin_ps $count [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    if {!$count} break
+  }
+  return $swapped
+}
+
 # Returns the repeaters added
 proc final_eco_long_wires {delay_ps} {
   set block [ord::get_db_block]
@@ -505,82 +541,6 @@ set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
 lappend lines [format "setup_ss_before_ps %.1f" $setup_before] "setup_cells_to_slvt [llength [lsort -unique $flavoured]]" \
   "setup_repeaters [llength $repeaters]" [format "setup_ss_after_ps %.1f" $setup_after]
 
-# 5. Clock insertion. The clock tree stage balanced the top's groups of registers
-# on placement estimates; on the routed top the dispatch FIFO's gated trees came out
-# latest, 587 to 612 ps at SS against the 595 ps limit. Each clock gate whose
-# latest register lies beyond the limit less the margin loses the balance stage
-# right ahead of it. On the released top's database, taking out the stages of the
-# 17 gates over 590 ps read the latest register at 599.2 ps (the next gates up),
-# setup at SS +17.2 to +22.0 ps, hold at SS +23.9 to +12.6 ps and at FF unchanged at
-# +5.8 ps, since the entries' paths mostly run between entries that move together
-# (run record top-final-eco-hold).
-set late_stages [final_eco_late_gate_stages [expr {$insertion_limit_ps - $insertion_margin_ps}]]
-set latest_before [tcl::mathfunc::max {*}[dict values $late_stages] 0.0]
-puts [format "Clock: %d balance stages ahead of gates later than %.1f ps at SS, latest %.1f ps" \
-  [dict size $late_stages] [expr {$insertion_limit_ps - $insertion_margin_ps}] $latest_before]
-lappend lines "clock_balance_stages_out [dict size $late_stages]" [format "clock_gated_latest_before_ps %.1f" $latest_before]
-
-# 6. Hold at FF on the paths that partitions launch: the session of final_eco_hold.tcl
-# takes the same balance stages out and lists a delay cell for each top register
-# input under its margin on the views, and they go in here, beside their registers,
-# each input keeping setup at SS above this level's margin
-set hold_list $reports/${stage_out}_partition_hold.txt
-file delete $hold_list
-puts "Partition hold: FF session, log in $build/logs/${stage_out}_hold.log"
-if {[catch {exec env TOP_HOLD_DB=$build/$stage_in.odb TOP_HOLD_SPEF=$spef TOP_HOLD_LIST=$hold_list \
-      TOP_HOLD_REMOVE=[dict keys $late_stages] \
-      openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit $::env(FLOW_ROOT)/flow/mtr_top/final_eco_hold.tcl \
-      >& $build/logs/${stage_out}_hold.log}] || ![file exists $hold_list]} {
-  flow_fail "the FF hold session failed, see $build/logs/${stage_out}_hold.log"
-}
-foreach name [dict keys $late_stages] {
-  final_eco_remove_stage $name
-}
-set latest_after 0.0
-foreach inst [$block getInsts] {
-  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
-  set time [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-  if {[string is double -strict $time] && $time > $latest_after} {
-    set latest_after $time
-  }
-}
-puts [format "Clock: latest top register at %.1f ps at SS with the stages out" $latest_after]
-lappend lines [format "clock_top_latest_after_ps %.1f" $latest_after]
-set listing [open $hold_list]
-set partition_hold_count 0
-foreach line [split [read $listing] \n] {
-  if {[string match #* $line] || ![string length [string trim $line]]} continue
-  if {[llength $line] != 4 || ![regexp {^(.*)/(D|SI)$} [lindex $line 0] -> flop pin_name]} {
-    flow_fail "$hold_list: unparsed line '$line'"
-  }
-  lassign $line pin master
-  set flop_inst [$block findInst $flop]
-  if {$flop_inst eq "NULL"} {
-    flow_fail "$hold_list: no register $flop"
-  }
-  set name final_eco_hold_$partition_hold_count
-  incr partition_hold_count
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set box [$flop_inst getBBox]
-  $inst setLocation [$box xMin] [$box yMin]
-  $inst setPlacementStatus PLACED
-  set iterm [$flop_inst findITerm $pin_name]
-  set net [$iterm getNet]
-  set out [odb::dbNet_create $block ${name}_net]
-  $iterm disconnect
-  $iterm connect $out
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $out
-  set ends [find_timing_paths -to [get_pins $pin] -path_delay max -group_path_count 1 -endpoint_path_count 1]
-  set setup [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : ""}]
-  if {$setup eq "" || $setup < $setup_margin_ps} {
-    flow_fail "$pin: setup at SS $setup ps with the delay cell $master, under $setup_margin_ps ps"
-  }
-  puts [format "Partition hold: %s %s, setup at SS %.1f ps" $pin $master $setup]
-}
-close $listing
-lappend lines "partition_hold_cells $partition_hold_count"
-
 # Legalize the changed cells alone and give their nets guides
 # A cell that only changed flavour keeps its place and wires
 set changes [repair_changes $before]
@@ -607,65 +567,6 @@ if {[file exists $reports/congestion_$stage_out.rpt] && [file size $reports/cong
   flow_fail "incremental global routing left overflow, see $reports/congestion_$stage_out.rpt"
 }
 
-# 7. The H-tree's root net. The first global route gave clk_root guides on M2 to M5
-# away from its pins (x 142 to 146, 172 to 182 and 237 to 250 um), despite the
-# clock nets' M6 to M7 range, and every later route kept them: 52.1 um of its wire
-# lay off M6 and M7 (run record top-final-eco). Each of its guides on M2 to M5 that
-# does not touch one of its cells moves to M6 (M2, M4: horizontal, as M6) or M7
-# (M3, M5: vertical, as M7), which keeps every pair of guides that met by a via
-# on adjacent layers. The guides at its five cells keep every layer for the stacks.
-proc final_eco_htree_guides {name} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set net [$block findNet $name]
-  if {$net eq "NULL" || ![llength [$net getGuides]]} {
-    flow_fail "$name has no guides to move"
-  }
-  set cells {}
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    lappend cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set layer_map {M2 M6 M3 M7 M4 M6 M5 M7}
-  set guides {}
-  set moved 0
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    lassign $rect x0 y0 x1 y1
-    set at_cell 0
-    foreach cell $cells {
-      lassign $cell a b c d
-      if {$x0 <= $c && $x1 >= $a && $y0 <= $d && $y1 >= $b} {
-        set at_cell 1
-      }
-    }
-    set layer [[$guide getLayer] getName]
-    set via [[$guide getViaLayer] getName]
-    if {!$at_cell && [dict exists $layer_map $layer]} {
-      set layer [dict get $layer_map $layer]
-      incr moved
-    }
-    if {!$at_cell && [dict exists $layer_map $via]} {
-      set via [dict get $layer_map $via]
-    }
-    dict set guides [list $layer $via [$guide isConnectedToTerm] {*}$rect] 1
-  }
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  foreach key [dict keys $guides] {
-    lassign $key layer via term x0 y0 x1 y1
-    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x0 $y0 $x1 $y1] 0]
-    if {$term} {
-      $guide setIsConnectedToTerm 1
-    }
-  }
-  puts "H-tree: $name, $moved of its guides moved from M2 to M5 to M6 and M7, [dict size $guides] guides"
-  return $moved
-}
-lappend lines "htree_root_guides_moved [final_eco_htree_guides clk_root]"
-
 # Route the whole design again in detail on its guides, as the repair rounds do.
 # Routing only the changed nets among the kept wires left 772 markers after three
 # rounds, shorts between the rerouted and the kept nets (run record top-final-eco),
@@ -686,74 +587,6 @@ if {[llength $unguided]} {
   flow_fail "[llength $unguided] nets have no guides: [lrange $unguided 0 19]"
 }
 puts "Route: wires of $cleared nets removed, every net keeps its guides"
-
-# 8. The grid stacks' M6 as the router sees it. Edit 1 splits each stack's M6 into
-# pieces of 54 by 54 nm, 32 nm apart. Every marker of both earlier runs with these
-# edits lay at such a stack or at the M5 strap pair under it, in the spine at x 169
-# um: M6 shorts through the gaps of a VDD stack and an M6 spacing of 14 nm past the
-# end piece of a VSS stack (run record top-final-eco-hold). For the route, each
-# column of split pieces is covered by one M6 blockage from its first piece to its
-# last, which no wire can pass anyway; the blockages come off before the database is
-# saved. A wire's spacing to the blockage's end is then that to the end piece.
-proc final_eco_stack_blockages {} {
-  set block [ord::get_db_block]
-  set m6 [[$block getTech] findLayer M6]
-  set columns {}
-  foreach name {VDD VSS} {
-    foreach swire [[$block findNet $name] getSWires] {
-      foreach box [$swire getWires] {
-        set rects {}
-        if {![$box isVia]} {
-          if {[[$box getTechLayer] getName] eq "M6"} {
-            lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-          }
-        } elseif {[set via [$box getBlockVia]] ne "NULL"} {
-          set x [expr {([$box xMin] + [$box xMax]) / 2}]
-          set y [expr {([$box yMin] + [$box yMax]) / 2}]
-          foreach shape [$via getBoxes] {
-            if {[[$shape getTechLayer] getName] eq "M6"} {
-              lappend rects [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
-                [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
-            }
-          }
-        }
-        foreach rect $rects {
-          lassign $rect x0 y0 x1 y1
-          dict lappend columns "$x0 $x1" [list $y0 $y1]
-        }
-      }
-    }
-  }
-  set blockages {}
-  set pieces 0
-  dict for {key spans} $columns {
-    lassign $key x0 x1
-    set run {}
-    foreach span [concat [lsort -integer -index 0 [lsort -unique $spans]] {{end end}}] {
-      lassign $span y0 y1
-      if {[llength $run] && ($y0 eq "end" || $y0 - [lindex $run 1] > 40)} {
-        if {[lindex $run 2] > 1} {
-          lappend blockages [odb::dbObstruction_create $block $m6 $x0 [lindex $run 0] $x1 [lindex $run 1]]
-          incr pieces [lindex $run 2]
-        }
-        set run {}
-      }
-      if {$y0 eq "end"} break
-      if {![llength $run]} {
-        set run [list $y0 $y1 1]
-      } else {
-        set run [list [lindex $run 0] [expr {max([lindex $run 1], $y1)}] [expr {[lindex $run 2] + 1}]]
-      }
-    }
-  }
-  puts "Route: [llength $blockages] M6 blockages over $pieces split stack pieces"
-  return $blockages
-}
-set stack_blockages [final_eco_stack_blockages]
-lappend lines "route_m6_stack_blockages [llength $stack_blockages]"
-if {![llength $stack_blockages]} {
-  flow_fail "no split grid stack found on M6"
-}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # The routes write their marker reports in a folder of their own, so that the repair
 # stage's report, an input of the fix stage, stays as it was
@@ -773,22 +606,36 @@ if {$failed} {
 lassign [repair_markers $reports/eco_drc.rpt] markers marked
 puts "Route: $markers markers after the route of the whole design"
 set markers_route $markers
-
+if {$markers} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  repair_destroy_wires $marked
+  set markers [repair_route]
+}
 set reports $build/reports
-file copy -force $reports/final_eco/eco_drc.rpt $reports/${stage_out}_full_drc.rpt
-lappend lines "nets_rerouted $cleared" "route_drc_markers_full $markers_route"
+lappend lines "nets_rerouted $cleared" "route_drc_markers_full $markers_route" "route_drc_markers $markers"
 
-# The route's checkpoint keeps the stacks' blockages for the next stage
-# (final_eco_route.tcl), which repairs any markers and takes them off
+# Setup on the new wires: the routed top is extracted in a session of its own, and
+# the cells of the paths under the margin take the SLVT flavour again, which keeps
+# their wires
+flow_save ${stage_out}_routed
+read_spef -corner ss [repair_extract ${stage_out}_routed]
+set setup_routed [expr {[sta::worst_slack_cmd max] * 1e12}]
+set flavoured_routed [final_eco_setup_flavour $setup_margin_ps 6]
+set setup_final [expr {[sta::worst_slack_cmd max] * 1e12}]
+lappend lines [format "setup_ss_routed_ps %.1f" $setup_routed] "setup_cells_to_slvt_routed [llength [lsort -unique $flavoured_routed]]" \
+  [format "setup_ss_final_ps %.1f" $setup_final]
+
+global_connect
 foreach inst $untouchable {
   if {[$block findInst [$inst getName]] ne "NULL"} {
     $inst setDoNotTouch 1
   }
 }
-flow_save ${stage_out}_full
+flow_check_supplies
+flow_save $stage_out
 
-lappend lines "runtime_${stage_out}_full_s [expr {[clock seconds] - $started}]"
-set out [open $reports/${stage_out}_full.rpt w]
+lappend lines "runtime_${stage_out}_s [expr {[clock seconds] - $started}]"
+set out [open $reports/$stage_out.rpt w]
 puts $out [join $lines \n]
 close $out
 puts [join $lines \n]

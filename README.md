@@ -91,8 +91,14 @@ H-tree net miss the project's own checks. Each miss stands in
 that partitions launch, the balance stages ahead of the latest clock gates
 taken out and `clk_root`'s guides moved to M6 and M7 were tried in the final
 ECO (run record top-final-eco-hold, scripts of commit fd644b0); both runs'
-routes of the whole design left markers in the spine at x 169 um, so the
-stage of run record top-final-eco stays, and so do its figures. The hand-off views are built with `make handoff HANDOFF_DRAFT=1`, which
+routes of the whole design left markers in the spine at x 169 um. A third
+run (run record top-final-eco-blockages, scripts of commit 45aece3) carried
+the same edits with the grid stacks' split M6 pieces blocked for the route
+and two more routes with wider guides for marked nets: flat hold on
+`u_meter3` and the clock's insertion improved, but hold into the clock
+divider's registers fell to -5.1 ps at FF and `clk_root` read more wire off
+M6 and M7, so the stage of run record top-final-eco stays, and so do its
+figures. The hand-off views are built with `make handoff HANDOFF_DRAFT=1`, which
 marks the top DRAFT in the manifest.
 
 ## Status
@@ -163,6 +169,7 @@ typical view only, so every slack that touches them is an estimate.
 | `mtr_top` routed, repaired in the flow before the final ECO, as streamed | runs/top-eco-guides-routed.png (run record top-eco-guides) |
 | `mtr_top` routed after an earlier repair, not kept | runs/top-eco-route-routed.png (run record top-eco-route) |
 | `mtr_top` routed after the final ECO (the flow's result), as streamed | runs/top-final-eco-routed.png (run record top-final-eco) |
+| `mtr_top` after the final ECO of run record top-final-eco-blockages, not kept, as streamed | runs/top-final-eco-blockages-routed.png |
 
 ## Repository
 
