@@ -282,6 +282,15 @@ area with utilization over the rows left after macros and halos.
      - 0
      - 2, then 1 marker in the router's report (none in the saved wires; sign-off routing and LVS pass)
      - not read
+   * - lookup-output-min-trial (output minimum -55 ps), not kept
+     - mtr_lookup
+     - global route (stopped in detailed routing)
+     - +44.8
+     - 0
+     - +24.3 / +7.6
+     - not read
+     - not reached
+     - not read
 
 Hold in the placement rows is before any hold repair, where the partitions'
 misses come from their -40 ps minimum input delay with ideal clocks. Rows from
@@ -344,3 +353,6 @@ Records
   and clk insertion 597.8 ps, but hold into the divider's registers -5.1 ps at
   FF, ``clk_root`` 61.6 um off M6 and M7, and one marker left in the router's
   report, so not kept.
+- lookup-output-min-trial: the lookup with its output minimum delay at -55 ps
+  instead of -40, to global route on a clean clone: earliest output 18 ps
+  later for 36 more hold buffers and 11.8 ps of setup; not in the flow.

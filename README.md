@@ -98,7 +98,10 @@ and two more routes with wider guides for marked nets: flat hold on
 `u_meter3` and the clock's insertion improved, but hold into the clock
 divider's registers fell to -5.1 ps at FF and `clk_root` read more wire off
 M6 and M7, so the stage of run record top-final-eco stays, and so do its
-figures. The hand-off views are built with `make handoff HANDOFF_DRAFT=1`, which
+figures. For the partitions' early outputs, a trial of the lookup alone
+with its output minimum delay at -55 ps (run record lookup-output-min-trial)
+moved its earliest output about 18 ps later at global route; it is not in the
+flow, since it rebuilds both levels. The hand-off views are built with `make handoff HANDOFF_DRAFT=1`, which
 marks the top DRAFT in the manifest.
 
 ## Status
