@@ -327,8 +327,12 @@ transferred. It handles one read at a time and answers it independently of a
 pending write, so an R can come before or after the B of a pending write.
 
 A write to COMMAND or CONFIG gets its B only when the operation has completed in
-the core. Every other write and every read is answered within a few ``axi_clk``
-cycles.
+the core. For every other write, ``s_axi_bvalid`` rises at the second rising
+edge of ``axi_clk`` after the later of the AW and W transfers. For a read,
+``s_axi_rvalid`` rises at the first rising edge of ``axi_clk`` after the AR
+transfer. A slave that holds no write accepts AW and W within two ``axi_clk``
+cycles of their valids, and a slave that holds no read accepts AR within two
+cycles of its valid.
 
 Register map
 ============
@@ -406,7 +410,7 @@ gets OKAY.
    * - STATUS
      - [0]
      - BUSY
-     - an operation is in the core
+     - an operation is in the core, at the edges listed after this table
    * - STATUS
      - [1]
      - READY
@@ -450,6 +454,17 @@ named by its opcode, and a COMMAND read returns the last value written, even for
 an unknown opcode. OP_SLOT and OP_TICK are updated when an operation completes,
 before its B, for every operation including writes and CONFIG. RESULT0 to
 RESULT3 change only when a read operation completes.
+
+A STATUS read is sampled at the first rising edge of ``axi_clk`` after its AR
+transfer. BUSY at that edge is:
+
+- 1 from the fourth edge after the later of the AW and W transfers of a
+  COMMAND or CONFIG write up to the edge before that write's ``s_axi_bvalid``
+  rises
+- 0 at the edge at which that ``s_axi_bvalid`` rises
+- 1 after an AXI reset while an operation taken by the core before the reset
+  is still completing
+- 0 at every other edge
 
 Operations
 ----------
@@ -590,10 +605,12 @@ Where requests meet
        2^23 ticks before OP_TICK, give or take a few ticks.
    * - AXI read of a register during a pending COMMAND or CONFIG write
      - RESULT, OP_SLOT and OP_TICK return their old values until the
-       operation completes. COMMAND returns the pending command. STATUS.BUSY is
-       1 while the operation is in the core. During a pending CONFIG write,
-       each CONFIG field may return its old or its new value. The order of the
-       R and the pending B is free.
+       operation completes. A read whose AR is taken at the second
+       ``axi_clk`` edge after the write's last transfer, or later, returns the
+       new COMMAND value, and one taken at the first edge after it may return
+       the old one. STATUS.BUSY reads as given in the Register map. During a
+       pending CONFIG write, each CONFIG field may return its old or its new
+       value. The order of the R and the pending B is free.
    * - Second write while a write is pending
      - It waits. AW and W are accepted only after the pending B has been
        transferred.
@@ -651,7 +668,8 @@ completes at it.
        transfer takes place until ``axi_clk`` starts again. A COMMAND or
        CONFIG write whose operation had reached the core gets SLVERR after the
        reset, and whether it took effect is not defined. One still held in the
-       slave runs after the reset and gets OKAY.
+       slave runs after the reset and gets OKAY. A write whose B is already
+       valid when ``axi_clk`` stops keeps that B.
      - A pending B or R is dropped. An operation that the core has taken
        completes and takes effect without a response. One that it has not
        taken may or may not take effect. COMMAND reads 0. STAGE, RESULT,

@@ -192,12 +192,10 @@ A descriptor accepted at clock edge n into an idle block is therefore sampled by
 the queue manager with ``verdict_valid`` high at edge n + 25. The workload run
 of the testbench (``test=workload``) measures 25 cycles through every partition
 (``FIGURE latency_cycles``), against the limit of 30 in the requirements,
-section Targets. The plan had 22 cycles. Three stages were added while the RTL
-was written: the lookup's output registers behind the profile data (L9), a
-dispatch stage between the station and the request station that holds the FIFO
-head in a register, so that the dispatch decision reads registers (D1), and the
-meter stage that resolves the last tick once per request (M2). A change of
-stages changes this count, and the workload run must measure it again.
+section Targets. A bank conflict is two different meters of one sub-bank held in
+the window at the same time. The limit of 30 holds without bank conflicts. With
+them, no latency figure is given and only progress is promised, because the
+write-backs go ahead once M0 is idle.
 
 Two loops set the buffer sizes. A dispatch credit taken by a slot accepted at
 edge n returns when the slot leaves the FIFO head at D1, through one registered
@@ -578,8 +576,11 @@ estimate (run record window-depth).
      - 22,917
      - +2,917
 
-At 18 the workload run gives a throughput of 0.999 descriptors per cycle,
-against the target of 0.9.
+The workload run offers a descriptor in every cycle. The descriptors go to 104
+meters, a fifth of them to eight hot meters. Their lengths are drawn uniformly
+from 40 to 1,600 bytes, except one in 100 of length 0 and one in 100 from 9,000
+to 16,383 bytes. At 18 the run gives a throughput of 0.999 descriptors per
+cycle, and the target of 0.9 holds at every ``WINDOW_DEPTH`` from 8 to 24.
 
 Tickets and the reorder buffer
 ==============================
