@@ -765,7 +765,13 @@ released (STATUS.READY), which the handshake model finds redundant with the
 divider's restart and which is kept as margin. The dispatch leaves reset two
 cycles before the partitions' own reset registers, so the walker sends no visit
 until every partition is released. A visit sent earlier would be dropped by a
-partition still in reset, and its window credit with it.
+partition still in reset, and its window credit with it. Until then the dispatch
+also ignores the partitions' outputs. The lookup station, the response stations
+with their credit returns, and the capture of table and meter read data take
+nothing while ``core_ready`` is low, because after a core reset of one or two
+edges the partitions still give out slots from before their own reset while the
+dispatch already runs. The cycle counter and tick still count from the first
+edge that samples ``rst_n`` high.
 
 .. list-table::
    :header-rows: 1

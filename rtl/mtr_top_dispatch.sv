@@ -123,19 +123,27 @@ module mtr_top_dispatch (
   logic [3:0][2:0]               response_credit;
   logic [3:0]                    read_match;
   logic [3:0][63:0]              read_data;
+  logic                          lookup_valid;
+  logic [3:0]                    meter_valid;
+
+  // The partitions' reset comes two clk edges after the top's, so after a short core
+  // reset their outputs still carry slots from before it until core_ready rises: every
+  // register here that takes a partition output ignores it while core_ready is low
+  assign lookup_valid = lk_out_valid & core_ready;
+  assign meter_valid = mt_rsp_valid & {4{core_ready}};
 
   // Hold the lookup output beside its pins
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       station_valid <= 1'b0;
     end else begin
-      station_valid <= lk_out_valid;
+      station_valid <= lookup_valid;
     end
   end
 
   mtr_clock_gate u_station_gate (
     .clk(clk),
-    .enable(lk_out_valid),
+    .enable(lookup_valid),
     .scan_en(scan_en),
     .gclk(station_clk)
   );
@@ -376,19 +384,19 @@ module mtr_top_dispatch (
         response_credit[part] <= 3'd0;
         read_match[part] <= 1'b0;
       end else begin
-        response_valid[part] <= mt_rsp_valid[part];
-        response_credit[part] <= mt_rsp_credit[part];
+        response_valid[part] <= meter_valid[part];
+        response_credit[part] <= mt_rsp_credit[part] & {3{core_ready}};
         read_match[part] <= read_hit;
       end
     end
 
     always_ff @(posedge clk) begin
-      response_ticket[part] <= mt_rsp_ticket[part];
-      response_color[part] <= mt_rsp_color[part];
+      response_ticket[part] <= mt_rsp_ticket[part] & {5{core_ready}};
+      response_color[part] <= mt_rsp_color[part] & {2{core_ready}};
     end
 
     // Keep meter data only for the operation's own response
-    assign read_hit = mt_rsp_valid[part] & meter_read_active & (mt_rsp_ticket[part] == op_ticket);
+    assign read_hit = meter_valid[part] & meter_read_active & (mt_rsp_ticket[part] == op_ticket);
 
     mtr_clock_gate u_read_gate (
       .clk(clk),

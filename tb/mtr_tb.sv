@@ -575,6 +575,7 @@ module mtr_tb;
   // Sample at every edge, then drive
   always @(posedge clk) begin
     edge_count++;
+    short_monitor();
 
     // Judge the core outputs from the second edge after rst_n is first sampled low, once the reset has acted
     if (rst_n !== 1'b1 && first_reset_edge < 0) first_reset_edge = edge_count;
@@ -2576,6 +2577,451 @@ module mtr_tb;
     stim.read_flow_meters();
   endtask
 
+  // Short core resets: rst_n low at exactly one or two rising edges of clk in mid-traffic (interface, Resets)
+  localparam longint SHORT_OP_BOUND = 3000;
+  localparam int SHORT_WATCH = 3000;
+  localparam longint SHORT_READY_BOUND = 200;
+  localparam int SHORT_TRAFFIC = 300;
+
+  int short_passed = 0;
+  int short_failed = 0;
+
+  // The first failure stops the run, so the tally comes first
+  task automatic short_fail(input string message);
+    short_failed++;
+    $display("NOTE short_core_reset: %0d checks passed, %0d failed", short_passed, short_failed);
+    fail(message);
+  endtask
+
+  task automatic short_check(input bit ok, input string what);
+    if (ok) begin
+      short_passed++;
+      $display("NOTE check %0d PASS: %s", short_passed, what);
+    end else begin
+      short_fail($sformatf("check FAIL: %s", what));
+    end
+  endtask
+
+  // Watch of the ports around each reset, from the values sampled at each rising edge of clk, called first in the
+  // sampling process. Every verdict after the edge that follows the reset's first low edge must answer the oldest
+  // descriptor accepted after the reset.
+  bit mon_on = 1'b0;
+  longint mon_edge = 0;
+  int mon_epoch = 0;
+  bit mon_last_rst = 1'b1;
+  longint mon_low_edge = -1;
+  longint mon_high_edge = -1;
+  int mon_low_count = 0;
+  longint mon_ready_edge = -1;
+  longint mon_first_accept = -1;
+  longint mon_verdicts = 0;
+  longint mon_extra = 0;
+  longint mon_post_accepted = 0;
+  longint mon_post_verdicts = 0;
+  int mon_tag_epoch [int];
+  logic [15:0] mon_current [$];
+  logic [15:0] mon_previous [$];
+
+  task automatic short_monitor();
+    logic [15:0] tag;
+    if (mon_on) begin
+      mon_edge++;
+
+      // Verdict, judged against the resets sampled before this edge
+      if (verdict_valid === 1'b1) begin
+        tag = verdict_data[15:0];
+        mon_verdicts++;
+        if (mon_low_edge >= 0 && mon_edge == mon_low_edge + 1) begin
+          // The one more verdict allowed, in the cycle after the first edge that samples rst_n low
+          mon_extra++;
+          if (mon_previous.size() == 0) begin
+            short_fail($sformatf("verdict tag %04h at the edge after the reset's first low edge, with no descriptor from before the reset outstanding",
+                                 tag));
+          end else if (mon_previous[0] != tag) begin
+            short_fail($sformatf("verdict tag %04h at the edge after the reset's first low edge, oldest outstanding descriptor has tag %04h",
+                                 tag, mon_previous[0]));
+          end else begin
+            void'(mon_previous.pop_front());
+          end
+        end else if (mon_low_edge >= 0 && mon_tag_epoch.exists(int'(tag)) && mon_tag_epoch[int'(tag)] < mon_epoch) begin
+          short_fail($sformatf("stale verdict: tag %04h of a descriptor accepted before the core reset, %0d edges after its first low edge",
+                               tag, mon_edge - mon_low_edge));
+        end else if (mon_current.size() == 0) begin
+          short_fail($sformatf("spurious verdict_valid (data %010h) with no descriptor outstanding, %0d edges after the core reset's first low edge",
+                               verdict_data, mon_edge - mon_low_edge));
+        end else if (mon_current[0] != tag) begin
+          short_fail($sformatf("verdict tag %04h out of order or foreign: the oldest outstanding descriptor has tag %04h",
+                               tag, mon_current[0]));
+        end else begin
+          void'(mon_current.pop_front());
+          if (mon_low_edge >= 0) mon_post_verdicts++;
+        end
+      end
+
+      // Accepted descriptor
+      if (rst_n === 1'b1 && desc_valid === 1'b1 && desc_ready === 1'b1) begin
+        mon_tag_epoch[int'(desc_data[143:128])] = mon_epoch;
+        mon_current.push_back(desc_data[143:128]);
+        if (mon_low_edge >= 0) begin
+          mon_post_accepted++;
+          if (mon_first_accept < 0) mon_first_accept = mon_edge;
+        end
+      end
+
+      // rst_n as sampled at this edge
+      if (rst_n !== 1'b1) begin
+        if (mon_last_rst) begin
+          mon_epoch++;
+          mon_low_edge = mon_edge;
+          mon_high_edge = -1;
+          mon_low_count = 0;
+          mon_ready_edge = -1;
+          mon_first_accept = -1;
+          mon_extra = 0;
+          mon_post_accepted = 0;
+          mon_post_verdicts = 0;
+          mon_previous = mon_current;
+          mon_current.delete();
+        end
+        mon_low_count++;
+      end else if (!mon_last_rst) begin
+        mon_high_edge = mon_edge;
+      end
+      mon_last_rst = rst_n === 1'b1;
+
+      // desc_ready, verdict_valid and axi_phase are low no later than the edge after the first low edge, and
+      // desc_ready rises at least one cycle after rst_n is sampled high
+      if (mon_low_edge >= 0 && mon_edge == mon_low_edge + 2) begin
+        short_check({desc_ready, verdict_valid, axi_phase} === 3'b000,
+                    $sformatf("desc_ready, verdict_valid, axi_phase = %b%b%b two edges after the first low edge",
+                              desc_ready, verdict_valid, axi_phase));
+      end
+      if (mon_low_edge >= 0 && mon_edge > mon_low_edge + 2 && (mon_high_edge < 0 || mon_edge <= mon_high_edge + 1)
+          && desc_ready !== 1'b0) begin
+        short_fail($sformatf("desc_ready %b %0d edges after the first low edge, before rst_n has been sampled high for a cycle",
+                             desc_ready, mon_edge - mon_low_edge));
+      end
+      if (mon_high_edge >= 0 && mon_ready_edge < 0 && mon_edge > mon_high_edge && desc_ready === 1'b1) begin
+        mon_ready_edge = mon_edge;
+      end
+    end
+  endtask
+
+  // rst_n low after edge E-1 and high again before E+edges, so that exactly the given number of edges sample it low.
+  // The model and the trace move to the new epoch at the first edge that samples rst_n high, after the one verdict
+  // allowed at E+1.
+  task automatic short_reset_pulse(input int edges);
+    longint outstanding;
+    @(posedge clk);
+    #(reset_offset);
+    outstanding = u_scoreboard.model.outstanding();
+    rst_n = 1'b0;
+    hold_desc = 1'b1;
+    traffic_on = 1'b0;
+    offer_queue.delete();
+    $display("NOTE core reset asserted for %0d rising edge(s) of clk, %0d descriptors outstanding", edges,
+             outstanding);
+    repeat (edges) @(posedge clk);
+    #(reset_offset);
+    rst_n = 1'b1;
+    @(posedge clk);
+    #(reset_offset);
+    u_scoreboard.model.core_reset(1'b0);
+    accept_edges.delete();
+    accepted_since_reset = 0;
+    config_shift = 4'd8;
+    config_log2 = 4'd9;
+    $display("TRACE reset core");
+    hold_desc = 1'b0;
+    short_check(mon_low_count == edges, $sformatf("rst_n sampled low at %0d rising edge(s) of clk", mon_low_count));
+    $display("NOTE %0d descriptors in flight lost, %0d verdict(s) at the edge after the first low edge",
+             mon_previous.size(), mon_extra);
+  endtask
+
+  // desc_ready rises within a bound after rst_n is sampled high
+  task automatic short_wait_ready();
+    while (mon_ready_edge < 0) begin
+      @(posedge clk);
+      #(reset_offset);
+      if (mon_edge - mon_high_edge > SHORT_READY_BOUND) begin
+        short_fail($sformatf("desc_ready not high %0d cycles after rst_n was sampled high", SHORT_READY_BOUND));
+      end
+    end
+    short_check(1'b1, $sformatf("desc_ready rose %0d cycles after rst_n was first sampled high",
+                                mon_ready_edge - mon_high_edge));
+  endtask
+
+  // A quiet wait counts its operation into a batch that one check reports
+  int short_batch = 0;
+  longint short_batch_slowest = 0;
+
+  // Wait for an operation, from the cycle given, with the bound on its B (the wait also covers the OP_SLOT, OP_TICK
+  // and RESULT reads that follow the B)
+  task automatic short_wait_op(input longint id, input longint start, input string what, input bit quiet = 1'b0);
+    logic [1:0] resp;
+    bit done;
+    while (op_retired <= id) begin
+      @(posedge clk);
+      if (edge_count - start > SHORT_OP_BOUND) begin
+        short_fail($sformatf("%s: no B within %0d cycles", what, SHORT_OP_BOUND));
+      end
+    end
+    #(reset_offset);
+    wait_operation(id, resp, done);
+    if (quiet && done && resp === OKAY) begin
+      short_batch++;
+      if (edge_count - start > short_batch_slowest) short_batch_slowest = edge_count - start;
+    end else begin
+      short_check(done && resp === OKAY, $sformatf("%s answered %s after %0d cycles", what, stim.resp_name(resp),
+                                                   edge_count - start));
+    end
+  endtask
+
+  task automatic short_batch_check(input string what);
+    short_check(1'b1, $sformatf("%s: %0d operations answered OKAY, the slowest after %0d cycles", what, short_batch,
+                                short_batch_slowest));
+    short_batch = 0;
+    short_batch_slowest = 0;
+  endtask
+
+  task automatic short_operation(input int opcode, input int index, input logic [127:0] stage, input string what,
+                                 input bit quiet = 1'b0);
+    longint start;
+    longint id;
+    start = edge_count;
+    id = stim.start_operation(opcode, index, stage, 4'hF, 1'b0);
+    short_wait_op(id, start, what, quiet);
+  endtask
+
+  function automatic logic [127:0] meter_stage(input int tc, input int tp);
+    return {64'd0, 12'd0, 20'(tp), 12'd0, 20'(tc)};
+  endfunction
+
+  // Every post-reset descriptor answered once, in order, and the model drained
+  task automatic short_check_answered(input string what);
+    short_check(mon_current.size() == 0 && mon_post_verdicts == mon_post_accepted && u_scoreboard.model.drained(),
+                $sformatf("%s: %0d descriptors accepted after the reset, %0d verdicts in order with their own tags, %0d outstanding",
+                          what, mon_post_accepted, mon_post_verdicts, mon_current.size()));
+  endtask
+
+  // Write a meter again and note the tick of the write
+  logic [23:0] short_write_tick [int];
+
+  task automatic short_write_meter(input int meter, input int tc, input int tp, input string what,
+                                   input bit quiet = 1'b0);
+    short_operation(OP_METER_WR, meter, meter_stage(tc, tp), $sformatf("%s: METER_WR %0d", what, meter), quiet);
+    short_write_tick[meter] = last_op_tick;
+  endtask
+
+  // A meter read with no descriptor since the write returns the written buckets and the write's own tick
+  task automatic short_read_meter(input int meter, input int tc, input int tp, input string what);
+    logic [127:0] want;
+    short_operation(OP_METER_RD, meter, '0, $sformatf("%s: METER_RD %0d", what, meter));
+    want = {32'd0, 8'd0, short_write_tick[meter], 12'd0, 20'(tp), 12'd0, 20'(tc)};
+    short_check(last_result === want, $sformatf("%s: METER_RD %0d returned %032h, written %032h", what, meter,
+                                                last_result, want));
+  endtask
+
+  // A burst of misses on sub-bank 3 of every partition, led in on the next partition: exactly WINDOW_DEPTH misses
+  // go out undelayed, so a window credit gained or lost at the reset shows
+  task automatic short_credit_bursts(input flow_t bursts [$], input flow_t lead [4], input longint idle_latency,
+                                     input string what);
+    int first;
+    for (int partition = 0; partition < 4; partition++) begin
+      first = partition * BURST_LENGTH;
+      credit_burst(lead[(partition + 1) % 4], bursts[first : first + BURST_LENGTH - 1], 1'b1, idle_latency,
+                   $sformatf("%s, partition %0d", what, partition));
+      short_check(1'b1, $sformatf("%s: partition %0d, %0d misses on one sub-bank, the first %0d undelayed", what,
+                                  partition, BURST_LENGTH, WINDOW_DEPTH));
+    end
+  endtask
+
+  task automatic test_short_core_reset();
+    int used [$];
+    bit seen [4096];
+    int meters [$];
+    flow_t hot;
+    flow_t lead [4];
+    flow_t bursts [$];
+    flow_t cold [$];
+    flow_t all [$];
+    longint idle_latency;
+    int hot_tc;
+    int hot_tp;
+    int edges;
+    int cycles;
+    longint start;
+    longint watch_verdicts;
+    longint ids [$];
+    logic [31:0] value;
+    logic [127:0] config_stage;
+    string name;
+    string after;
+    watchdog_edges = 200000;
+    bring_up();
+
+    // BURST_LENGTH flows on sub-bank 3 of every partition, each partition in a tenant of its own that also holds a
+    // flow to lead in with, and one hot flow on a meter of its own
+    config_stage = {96'd0, 20'd0, 4'd3, 4'd0, 4'd4};
+    stim.write_config(4'd4, 4'd3, 4'b0011);
+    stim.world_clear(4'd3);
+    for (int partition = 0; partition < 4; partition++) begin
+      meters.delete();
+      for (int i = 0; i < BURST_LENGTH; i++) begin
+        meters.push_back(stim.new_meter(partition, 3));
+      end
+      cold_flows.delete();
+      stim.world_tenant_rules(220 + partition, 5'b00000, 128 * partition + 5, meters, {1, 4},
+                              stim.new_meter(partition, 3), 1);
+      if (cold_flows.size() != BURST_LENGTH) begin
+        fail($sformatf("bench setup: %0d of %0d rules placed on partition %0d", cold_flows.size(), BURST_LENGTH,
+                       partition));
+      end
+      bursts = {bursts, cold_flows};
+      if (!stim.world_rule(220 + partition, stim.new_meter(partition, -1), 3, lead[partition])) begin
+        fail($sformatf("bench setup: lead-in rule on partition %0d not placed", partition));
+      end
+    end
+    if (!stim.world_rule(221, stim.new_meter(-1, -1), 5, hot)) fail("bench setup: hot rule not placed");
+    cold = bursts;
+    foreach (lead[partition]) cold.push_back(lead[partition]);
+    cold.push_back(stim.world_miss(220));
+    cold.push_back(stim.world_miss(223));
+    hot_flows = {hot};
+    cold_flows = cold;
+    all = {hot_flows, cold_flows};
+    stim.world_write();
+    stim.standard_profiles();
+    stim.write_profile(5, 2000, 4000, 60000, 120000);
+
+    // Meters in use, the hot one first
+    for (int i = 0; i < 4096; i++) seen[i] = 1'b0;
+    foreach (all[i]) begin
+      if (!seen[all[i].meter]) begin
+        seen[all[i].meter] = 1'b1;
+        used.push_back(int'(all[i].meter));
+      end
+    end
+    hot_tc = 50000;
+    hot_tp = 100000;
+    stim.write_meter(used[0], hot_tc, hot_tp);
+    for (int i = 1; i < used.size(); i++) stim.write_meter(used[i], 1500, 3000);
+    wait_ops();
+    $display("NOTE hot meter %0d (60%% of the descriptors), %0d meters in use, %0d flows", used[0], used.size(),
+             all.size());
+
+    // Latency of a lone descriptor, the same on every partition
+    for (int partition = 0; partition < 4; partition++) begin
+      wait_drained(20000);
+      wait_cycles(48);
+      stim.offer(stim.make_desc(bursts[partition * BURST_LENGTH], 100), 0, 0);
+      wait_drained(20000);
+      if (partition == 0) idle_latency = last_latency;
+      if (last_latency != idle_latency) begin
+        fail($sformatf("lone descriptor on partition %0d took %0d cycles, on partition 0 %0d", partition,
+                       last_latency, idle_latency));
+      end
+    end
+    $display("NOTE idle latency %0d cycles on every partition", idle_latency);
+    mon_on = 1'b1;
+
+    for (int round = 0; round < 3; round++) begin
+      edges = (round == 1) ? 2 : 1;
+      name = $sformatf("case %0d", round + 1);
+      after = (round == 2) ? "traffic back once the hot meter is written again" : "operations, a watch, then traffic";
+      hot_flows = {hot};
+      cold_flows = cold;
+      traffic_hot_percent = 60;
+      traffic_idle_max = 0;
+      start_traffic();
+      cycles = stim.random_range(200, 400);
+      $display("NOTE %s: a descriptor offered in every cycle for %0d cycles, then rst_n low at %0d edge(s), %s", name,
+               cycles, edges, after);
+      wait_cycles(cycles);
+      short_reset_pulse(edges);
+
+      if (round < 2) begin
+        // No descriptor until desc_ready rises, then operations one after another. More lone operations than
+        // reorder-buffer entries (32) pass before the watch, so an entry left from before the reset shows there.
+        short_wait_ready();
+        read_register(REG_CONFIG, value, OKAY);
+        short_check(value === 32'h0908, $sformatf("%s: CONFIG reads %08h after the reset, the reset values", name,
+                                                  value));
+        short_operation(OP_TENANT_RD, 221, '0, $sformatf("%s: TENANT_RD 221", name));
+        short_check(last_result === {96'd0, image_tenant[221]},
+                    $sformatf("%s: TENANT_RD 221 returned %032h, tenant entry %08h kept over the reset", name,
+                              last_result, image_tenant[221]));
+        short_operation(OP_CONFIG_WR, 0, config_stage, $sformatf("%s: CONFIG write", name));
+        hot_tc = stim.random_range(20000, 60000);
+        hot_tp = stim.random_range(60000, 120000);
+        short_write_meter(used[0], hot_tc, hot_tp, name);
+        short_read_meter(used[0], hot_tc, hot_tp, name);
+        for (int i = 1; i < used.size(); i++) short_write_meter(used[i], 1500, 3000, name, 1'b1);
+        short_batch_check($sformatf("%s: METER_WR of the other %0d meters in use, one after another", name,
+                                    used.size() - 1));
+        foreach (lead[partition]) short_read_meter(int'(lead[partition].meter), 1500, 3000, name);
+        read_register(REG_STATUS, value, OKAY);
+        short_check(value === 32'h2, $sformatf("%s: STATUS reads %08h, READY and not BUSY", name, value));
+
+        // No verdict while no descriptor is outstanding
+        watch_verdicts = mon_verdicts;
+        $display("NOTE %s: watching verdict_valid for %0d cycles with no descriptor outstanding", name, SHORT_WATCH);
+        wait_cycles(SHORT_WATCH);
+        short_check(mon_verdicts == watch_verdicts && u_scoreboard.model.outstanding() == 0,
+                    $sformatf("%s: %0d verdict_valid pulses in %0d cycles after the operations", name,
+                              mon_verdicts - watch_verdicts, SHORT_WATCH));
+        short_credit_bursts(bursts, lead, idle_latency, name);
+
+        // Then traffic again on the rewritten meters
+        start_traffic();
+        wait_cycles(SHORT_TRAFFIC);
+        stop_traffic();
+        short_check_answered(name);
+      end else begin
+        // The configuration and the meters must be written again before descriptors use them, so the hot meter goes
+        // first and traffic resumes at full rate once its B is in, with each other flow joining once its meter is
+        // written again
+        start = edge_count;
+        ids.delete();
+        stim.write_config(4'd4, 4'd3, 4'b0011);
+        ids.push_back(op_issued - 1);
+        stim.write_meter(used[0], hot_tc, hot_tp);
+        ids.push_back(op_issued - 1);
+        for (int i = 1; i < used.size(); i++) begin
+          stim.write_meter(used[i], 1500, 3000);
+          ids.push_back(op_issued - 1);
+        end
+        hot_flows = {hot};
+        cold_flows.delete();
+        short_wait_ready();
+        short_wait_op(ids[0], start, $sformatf("%s: CONFIG write", name));
+        start = edge_count;
+        short_wait_op(ids[1], start, $sformatf("%s: METER_WR %0d", name, used[0]));
+        traffic_on = 1'b1;
+        for (int i = 1; i < used.size(); i++) begin
+          start = edge_count;
+          short_wait_op(ids[i + 1], start, $sformatf("%s: METER_WR %0d under traffic", name, used[i]), 1'b1);
+          foreach (cold[k]) begin
+            if (int'(cold[k].meter) == used[i]) cold_flows.push_back(cold[k]);
+          end
+        end
+        short_batch_check($sformatf("%s: METER_WR of the other %0d meters in use, under traffic", name,
+                                    used.size() - 1));
+        wait_cycles(SHORT_TRAFFIC);
+        stop_traffic();
+        $display("NOTE %s: first descriptor after the reset accepted %0d cycles after desc_ready rose", name,
+                 mon_first_accept - mon_ready_edge);
+        short_check_answered(name);
+        short_credit_bursts(bursts, lead, idle_latency, name);
+        short_check_answered($sformatf("%s, after the bursts", name));
+      end
+      stim.read_meter(used[0]);
+      foreach (lead[partition]) stim.read_meter(int'(lead[partition].meter));
+      wait_ops();
+    end
+    $display("NOTE short_core_reset: %0d checks passed, %0d failed", short_passed, short_failed);
+  endtask
+
   // Run selection. Each run has its own process, because Verilator would otherwise build one huge function.
   bit test_done = 1'b0;
   bit test_known = 1'b0;
@@ -2616,6 +3062,7 @@ module mtr_tb;
   initial if (selected("long_idle")) begin test_long_idle(); test_done = 1'b1; end
   initial if (selected("review_cases")) begin test_review_cases(); test_done = 1'b1; end
   initial if (selected("window_credit")) begin test_window_credit(); test_done = 1'b1; end
+  initial if (selected("short_core_reset")) begin test_short_core_reset(); test_done = 1'b1; end
 
   initial begin : run_finish
     wait (test_done);
