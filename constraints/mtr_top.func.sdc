@@ -18,8 +18,8 @@ set_clock_uncertainty -setup 28 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 
 # Hold the scan enable low in functional mode
-# Functional operation keeps scan_en at 0; its 6,000 loads across the outline are
-# timed in shift mode at 10 ns, where they belong.
+# Its 6,000 loads across the outline and the SI paths are timed in shift mode at
+# 10 ns. The flow repairs their hold with this case analysis lifted.
 set_case_analysis 0 [get_ports scan_en]
 
 # Derates for on-chip variation

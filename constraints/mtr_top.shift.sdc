@@ -17,10 +17,6 @@ create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 \
 set_clock_uncertainty -setup 28 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 
-# Hold the scan enable high, so that only the shift paths through the scan
-# inputs of the flops and the open clock gates are timed in this mode
-set_case_analysis 1 [get_ports scan_en]
-
 # Derates for on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -35,7 +31,12 @@ set axi_period 20000
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
 
-# Scan chains, south edge; the tester drives and samples them on clk
+# Scan chains and enable, south edge; the tester drives and samples them on clk
+# scan_en is high through a shift, but is timed as an input rather than held by case
+# analysis: a port held constant starts no path, and the timer passes no clock edge
+# through an ICG whose SE is held at 1, which would leave its tree and the shift paths
+# into the gated registers untimed. The functional paths are timed here as well, at
+# the shift period.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core -max [expr {0.4 * $core_period}] $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs

@@ -13,7 +13,7 @@ the mutation check. Rows F1 to F8 come from a review of the new floorplan of the
 top's west end, given only the requirements and the specification. A serious fault gives a wrong verdict,
 a hang or a missed target. Every other fault is minor. No requirement was eased.
 
-Testbench runs are named by their plusarg (``test=...``), and all 12 runs pass
+Testbench runs are named by their plusarg (``test=...``), and all 13 runs pass
 on the current RTL. ``make model`` runs the two Murphi models,
 ``meter_pipeline`` and ``op_handshake``, with their fault variants (Egersund-MTR
 specification, section Model checking). Model tests are the reference model's
@@ -352,9 +352,14 @@ check that covers each row. Its results are kept in the run records.
        top-scan-enable).
      - serious
      - ``scan_en`` is held at 0 by case analysis in the top's functional mode,
-       so its loads are timed in shift mode at 10 ns only. The partitions keep
-       the 300 ps budget on their own ``scan_en`` inputs.
-     - the top's final placement with its functional constraints (runs table)
+       so its loads are timed in shift mode at 10 ns only. There it is an input
+       with a 4,000 ps budget at every level, not a constant, so setup and hold
+       are checked on its loads and on every shift path, those into registers
+       behind clock gates included. The top's flow repairs their hold with the
+       case analysis lifted. The partitions keep the 300 ps budget on their own
+       ``scan_en`` inputs in the functional mode.
+     - the top's final placement with its functional constraints (runs table),
+       and the shift mode of every level's sign-off
    * - P17
      - An SRAM clock pin that faces a plain channel has no row beside it. Its
        clock buffer was legalized 29 um away and its net routed round the

@@ -473,7 +473,7 @@ minimums are 0 ps. Inputs are driven by a BUFx4_ASAP7_75t_R in both modes.
      - Input delay (ps)
      - Output delay (ps)
      - Load
-   * - ``scan_in``, and ``scan_en`` (held at 1)
+   * - ``scan_in``, ``scan_en``
      - ``clk``
      - 4,000
      - (none)
@@ -500,11 +500,14 @@ minimums are 0 ps. Inputs are driven by a BUFx4_ASAP7_75t_R in both modes.
      - 5 fF
 
 ``scan_en`` is held at 0 in the functional mode by case analysis, so you must keep
-it at 0 in functional operation. Its loads, 6,196 scan flops and 74 clock gates
-of the top and the five partitions' ``scan_en`` pins, are timed only in shift
-mode, at 10 ns. Setup from ``scan_in`` is not timed in the functional mode,
-because with ``scan_en`` low no scan flop takes its SI. Hold from ``scan_in`` is
-checked in both modes (Egersund-MTR specification, section Timing constraints).
+it at 0 in functional operation. In shift mode it is an input with a minimum of
+0 ps, not a constant, so setup and hold are timed on its loads (6,196 scan flops
+and 74 clock gates of the top with their clones, the divider's enable and
+the five partitions' ``scan_en`` pins) and on every shift path, those into the
+registers behind clock gates included. Setup from ``scan_in`` is not timed in the
+functional mode, because with ``scan_en`` low no scan flop takes its SI. Hold
+from ``scan_in`` is checked in both modes (Egersund-MTR specification, section
+Timing constraints).
 
 Inside the block, one set of budgets holds at the lookup and at all four meter
 placements, because the top puts a station register within 20 um of each
@@ -526,7 +529,7 @@ top's load that they cannot see alone.
      - 300 / -40
    * - ``scan_en``
      - 300 / -40
-     - held at 1
+     - 4,000 / -40
    * - ``scan_in``
      - 300 / -40
      - 4,000 / 0

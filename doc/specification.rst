@@ -2047,14 +2047,17 @@ shorten the AXI chain. The clock gates open while ``scan_en`` is high.
 
 In the top's functional mode ``scan_en`` is held at 0 by case analysis, so its
 loads across the outline (6,196 scan flops and 74 clock gates of the top with
-their clones, and
-the five partitions' ``scan_en`` pins) are timed in shift mode only, at
-10 ns. The partitions' own functional constraints still give ``scan_en`` the
-300 ps input budget, for which each partition builds a buffer tree (run record
-meter-scan-enable-tree). In shift mode every clock gate has SE at 1, so the
-timer passes no clock through the gates, and the registers behind them are
-reported as untimed by the flow and left to signoff (run record
-shift-open-gates).
+their clones, the divider's enable and the five partitions' ``scan_en`` pins)
+are timed in shift mode only, at 10 ns. The partitions' own functional
+constraints give ``scan_en`` the 300 ps input budget, for which each partition
+builds a buffer tree (run record meter-scan-enable-tree). In shift mode
+``scan_en`` is an input with a 4,000 ps budget at every level, not a constant.
+The timer passes no clock through a gate whose SE is held at 1, so a case
+analysis there would leave the registers behind every gate and the enable's own
+tree untimed. As an input it lets the clock through every gate, and setup and
+hold are checked on its loads and on every SI path. The top's flow
+repairs hold with the functional case analysis lifted, so that the SI paths and
+the enable's loads get hold buffers as the functional paths do.
 
 Partition port budgets
 ======================
@@ -2221,7 +2224,8 @@ have a typical view only, so their cells get 10% instead.
 Every external delay counts from the mean clock arrival at the level's own
 registers, and every minimum is 0 at the top. The partitions' budgets are in
 the previous section. They are the same in both modes, except for the scan
-ports in shift.
+ports in shift, where ``scan_en`` and ``scan_in`` get 4,000 ps. No mode holds
+``scan_en`` at 1.
 
 The constraints hold these exceptions, each with the comment beside it in the
 constraint file:
@@ -2233,13 +2237,10 @@ constraint file:
    * - Exception
      - Reason
      - Proof
-   * - ``scan_en`` held at 0 (functional, every level)
+   * - ``scan_en`` held at 0 (functional, top)
      - Functional operation never raises it. Its loads are timed in shift mode.
      - Case analysis, not a path exception. The testbench keeps ``scan_en``
        low in every functional run.
-   * - ``scan_en`` held at 1 (shift, every level)
-     - Shift raises it for the whole load and unload.
-     - Case analysis. ``make scan-shift`` shifts every chain with it high.
    * - setup false path from ``scan_in`` (functional, top)
      - With ``scan_en`` low a scan flop loads D and ignores SI, but the kit's
        setup arcs on SI are unconditional. Hold from the ports stays checked.

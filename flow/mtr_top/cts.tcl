@@ -13,11 +13,11 @@ puts "Clock tree: H-tree built after [expr {[clock seconds] - $start}] s"
 
 # Clone every clock gate whose registers spread further than a local tree should
 # reach. The dispatch FIFO's entries each gate 166 registers that the placer
-# spreads by bit over 65 um of the spine, and their gated trees, sixteen on top of
+# spreads by bit over 138 to 151 um of the spine, and their gated trees, sixteen on top of
 # each other, took the spine's M6 and M7 at global route: their upper nets
 # detoured over the meters, up to 578 um of guides for 67 um of span, and the
 # latest register moved from 516 ps at placement to 685 ps (run record
-# top-clock-tree-trials). Each clone takes the registers of one stretch, and the
+# top-clock-gate-clones). Each clone takes the registers of one stretch, and the
 # clones share the gate's enable and test inputs, so the logic is unchanged.
 proc cts_clone_gates {span_um min_loads} {
   set block [ord::get_db_block]
@@ -308,7 +308,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks axi_clk]
 set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks clk]
 # The top needs more hold buffers than the repair's default limit of a fifth of
 # the instances (RSZ-0060 at 4,991 buffers).
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 40
+top_repair_hold $hold_margin_ps
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks axi_clk]
 unset_path_exceptions -hold -from [get_clocks axi_clk] -to [get_clocks clk]
 puts "Clock tree: repaired after [expr {[clock seconds] - $start}] s"

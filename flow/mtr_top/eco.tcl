@@ -228,7 +228,7 @@ if {$step eq "clock"} {
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 if {$step in {repair hold}} {
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 40
+  top_repair_hold $hold_margin_ps
   set_dont_use $hold_cells
 }
 if {$step in {repair hold clock}} {

@@ -41,6 +41,16 @@ proc top_read_corner {corner} {
   }
 }
 
+# Repair hold in both modes. The functional constraints hold scan_en at 0, which
+# closes every SI path and the scan_en tree itself, and shift times them; so hold
+# is repaired with the case analysis lifted, which times the functional paths, the
+# SI paths and scan_en's loads together at the functional budgets.
+proc top_repair_hold {margin} {
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 40
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 proc top_read_lefs {} {
   global partition_modules
   flow_read_lefs
