@@ -82,8 +82,7 @@
       "+test=rob_full +seed=9",
       "+test=long_idle +seed=10",
       "+test=review_cases +seed=11",
-      "+test=window_credit +seed=12",
-      "+test=short_core_reset +seed=13"
+      "+test=window_credit +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2858,7 +2858,17 @@ module mtr_tb;
     string name;
     string after;
     watchdog_edges = 200000;
-    bring_up();
+
+    // Start from a long core reset when the run has already brought the block up
+    if (powered) begin
+      stop_traffic();
+      wait_ops();
+      wait_drained(20000);
+      core_reset_pulse(12, 1'b0);
+      wait_ready();
+    end else begin
+      bring_up();
+    end
 
     // BURST_LENGTH flows on sub-bank 3 of every partition, each partition in a tenant of its own that also holds a
     // flow to lead in with, and one hot flow on a meter of its own
@@ -3056,13 +3066,12 @@ module mtr_tb;
   initial if (selected("ops_traffic")) begin test_ops_traffic(); test_done = 1'b1; end
   initial if (selected("window_fill")) begin test_window_fill(); test_done = 1'b1; end
   initial if (selected("powerup")) begin test_powerup(); test_done = 1'b1; end
-  initial if (selected("core_reset")) begin test_core_reset(); test_done = 1'b1; end
+  initial if (selected("core_reset")) begin test_core_reset(); test_short_core_reset(); test_done = 1'b1; end
   initial if (selected("axi_reset")) begin test_axi_reset(); test_done = 1'b1; end
   initial if (selected("rob_full")) begin test_rob_full(); test_done = 1'b1; end
   initial if (selected("long_idle")) begin test_long_idle(); test_done = 1'b1; end
   initial if (selected("review_cases")) begin test_review_cases(); test_done = 1'b1; end
   initial if (selected("window_credit")) begin test_window_credit(); test_done = 1'b1; end
-  initial if (selected("short_core_reset")) begin test_short_core_reset(); test_done = 1'b1; end
 
   initial begin : run_finish
     wait (test_done);

@@ -29,10 +29,9 @@ declare -A plusargs=(
   [long_idle]="+test=long_idle +seed=10"
   [review_cases]="+test=review_cases +seed=11"
   [window_credit]="+test=window_credit +seed=12"
-  [short_core_reset]="+test=short_core_reset +seed=13"
 )
 order=(workload same_meter low_rate ops_traffic window_fill powerup core_reset axi_reset rob_full long_idle review_cases
-       window_credit short_core_reset)
+       window_credit)
 
 if [ $# -gt 0 ]; then
   runs=("$@")
