@@ -363,6 +363,24 @@ area with utilization over the rows left after macros and halos.
      - 0
      - 0 markers
      - not read
+   * - shift-scan-enable (shift mode times ``scan_en``), in the flow
+     - mtr_lookup
+     - sign-off (PASS)
+     - +56.5
+     - 0
+     - +22.5 / +8.7
+     - 0
+     - 0
+     - not read
+   * - shift-scan-enable (shift mode times ``scan_en``), in the flow
+     - mtr_meter
+     - sign-off (PASS)
+     - +10.3
+     - 0
+     - +24.8 / +9.7
+     - 0
+     - 0
+     - not read
 
 Hold in the placement rows is before any hold repair, where the partitions'
 misses come from their -40 ps minimum input delay with ideal clocks. Rows from
@@ -446,3 +464,9 @@ Records
   the global route: detailed-routed to 0 markers and repaired after routing,
   clk insertion 525.7 ps and skew 154.9 / 109.5 ps at SS / FF, flat timing
   passing at FF; final ECO and sign-off not yet run.
+- short-core-reset: core resets of one and two edges in mid-traffic, the
+  dispatch taking the partitions' outputs from before their own reset, and the
+  second part of ``test=core_reset`` that fails on the RTL before the fix.
+- shift-scan-enable: ``scan_en`` timed as an input in shift mode at every
+  level; both partitions rebuilt from an empty build folder and signed off,
+  with the worst shift slack on SE and SI pins.

@@ -2,33 +2,33 @@ name,figure,value
 mtr_lookup,bench_cycles,15505
 mtr_lookup,bench_latency_cycles,25
 mtr_lookup,bench_throughput,0.999
-mtr_lookup,cell_area_um2,1427.95
+mtr_lookup,cell_area_um2,1431.92
 mtr_lookup,core_area_um2,14466.3
 mtr_lookup,die_area_um2,14531.4
 mtr_lookup,excepted_endpoints,0
-mtr_lookup,exceptions,1
-mtr_lookup,hold_slack_ns,0.007338
+mtr_lookup,exceptions,0
+mtr_lookup,hold_slack_ns,0.008664
 mtr_lookup,period_ns,0.941
-mtr_lookup,power_mw,56.3376
-mtr_lookup,setup_slack_ns,0.062415
+mtr_lookup,power_mw,56.3412
+mtr_lookup,setup_slack_ns,0.056518
 mtr_lookup,synth_cells,6607
-mtr_lookup,timed_endpoints,11216
-mtr_lookup,wire_length_um,123605
+mtr_lookup,timed_endpoints,13010
+mtr_lookup,wire_length_um,123478
 mtr_meter,bench_cycles,15505
 mtr_meter,bench_latency_cycles,25
 mtr_meter,bench_throughput,0.999
-mtr_meter,cell_area_um2,3170.74
+mtr_meter,cell_area_um2,3173.99
 mtr_meter,core_area_um2,9336.1
 mtr_meter,die_area_um2,9416.25
 mtr_meter,excepted_endpoints,0
-mtr_meter,exceptions,1
-mtr_meter,hold_slack_ns,0.009369
+mtr_meter,exceptions,0
+mtr_meter,hold_slack_ns,0.009723
 mtr_meter,period_ns,0.941
-mtr_meter,power_mw,24.0914
-mtr_meter,setup_slack_ns,0.021891
+mtr_meter,power_mw,24.0916
+mtr_meter,setup_slack_ns,0.010264
 mtr_meter,synth_cells,20151
-mtr_meter,timed_endpoints,16029
-mtr_meter,wire_length_um,163057
+mtr_meter,timed_endpoints,19108
+mtr_meter,wire_length_um,163676
 mtr_top,bench_cycles,15505
 mtr_top,bench_latency_cycles,25
 mtr_top,bench_throughput,0.999
