@@ -355,8 +355,8 @@ check that covers each row. Its results are kept in the run records.
        so its loads are timed in shift mode at 10 ns only. There it is an input
        with a 4,000 ps budget at every level, not a constant, so setup and hold
        are checked on its loads and on every shift path, those into registers
-       behind clock gates included. The top's flow repairs their hold with the
-       case analysis lifted. The partitions keep the 300 ps budget on their own
+       behind clock gates included. The top's flow repairs the loads' hold
+       with the case analysis lifted. The partitions keep the 300 ps budget on their own
        ``scan_en`` inputs in the functional mode.
      - the top's final placement with its functional constraints (runs table),
        and the shift mode of every level's sign-off

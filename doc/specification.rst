@@ -2055,9 +2055,10 @@ builds a buffer tree (run record meter-scan-enable-tree). In shift mode
 The timer passes no clock through a gate whose SE is held at 1, so a case
 analysis there would leave the registers behind every gate and the enable's own
 tree untimed. As an input it lets the clock through every gate, and setup and
-hold are checked on its loads and on every SI path. The top's flow
-repairs hold with the functional case analysis lifted, so that the SI paths and
-the enable's loads get hold buffers as the functional paths do.
+hold are checked on its loads and on every SI path. The kit's hold checks on SI
+do not depend on SE, so the flow repairs the SI paths' hold in the functional
+mode. The top's flow repairs hold a second time with the functional case
+analysis lifted, so that the enable's loads get hold buffers as well.
 
 Partition port budgets
 ======================

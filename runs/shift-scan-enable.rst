@@ -16,8 +16,12 @@ Fix: no mode holds ``scan_en`` at 1. In shift mode it is an input with 4,000 ps
 (40% of the 10 ns period) as its maximum, 0 ps as its minimum at the top and
 -40 ps at the partitions, as their functional inputs. The top's hold repairs in
 the clock tree, global route, repair after routing and ``clk``/``axi_clk``
-sessions lift the functional case analysis, so that the SI paths and the
-enable's loads get hold buffers with the functional paths.
+sessions run a second pass with the functional case analysis lifted, so that
+the enable's loads get hold buffers too. The kit's hold checks on SI do not
+depend on SE, so the SI paths are repaired in the functional pass: on the top's
+first run at commit badc18a, 636 of its 2,062 hold buffers at global route led
+to SI pins, and the second pass at the clock tree stage of the next run found 10
+endpoints and added 2 buffers.
 
 The partitions' constraint check of the shift mode (``make meter-scan``,
 ``make lookup-scan``) had listed 1,184 and 992 endpoints behind open gates as

@@ -64,8 +64,11 @@ set clock_layers M6-M7
 set route_iterations 20
 # With a quarter of every layer held back, the spine's horizontal tracks
 # overflowed by about 1,400 after 20 extra iterations, whatever the clock layers
-# (M2 to M7, M4 to M7, M6 and M7 gave the same); with 0.15, 6 were left
-set route_adjustment 0.15
+# (M2 to M7, M4 to M7, M6 and M7 gave the same). With 0.15 the clock nets of the
+# reorder buffer's and dispatch FIFO's gates overflowed M6 and M7 where they cross
+# the grid's via columns (307 after the first route); with 0.10 the first route
+# has none (run record shift-scan-enable)
+set route_adjustment 0.10
 set hold_margin_ps 10
 
 # Finish: filler cells

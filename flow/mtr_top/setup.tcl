@@ -41,11 +41,12 @@ proc top_read_corner {corner} {
   }
 }
 
-# Repair hold in both modes. The functional constraints hold scan_en at 0, which
-# closes every SI path and the scan_en tree itself, and shift times them; so hold
-# is repaired with the case analysis lifted, which times the functional paths, the
-# SI paths and scan_en's loads together at the functional budgets.
+# Repair hold in both modes. The functional constraints hold scan_en at 0, so its
+# loads are untimed there, and a second pass repairs their hold with that case
+# analysis lifted. The kit's hold checks on SI hold whatever SE is, so the shift
+# paths are repaired in the first pass.
 proc top_repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 40
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $margin -max_buffer_percent 40
   set_case_analysis 0 [get_ports scan_en]
