@@ -381,6 +381,33 @@ area with utilization over the rows left after macros and halos.
      - 0
      - 0
      - not read
+   * - top-route-adjustment (first build on the new RTL, 0.15 held back), stopped
+     - mtr_top
+     - global route (5 overflow after relief)
+     - -34.2
+     - -93.9
+     - -81.3 / -53.6
+     - 5
+     - not routed
+     - not read
+   * - top-route-adjustment (hold in two passes, 0.15 held back), stopped
+     - mtr_top
+     - global route (37 overflow, no relief above 20 gcells)
+     - not read
+     - not read
+     - not read
+     - 37
+     - not routed
+     - not read
+   * - top-route-adjustment (0.10 held back), in the flow
+     - mtr_top
+     - global route
+     - -43.1
+     - -957.6
+     - +20.0 / +8.6
+     - 0
+     - routing
+     - not read
 
 Hold in the placement rows is before any hold repair, where the partitions'
 misses come from their -40 ps minimum input delay with ideal clocks. Rows from
@@ -470,3 +497,7 @@ Records
 - shift-scan-enable: ``scan_en`` timed as an input in shift mode at every
   level; both partitions rebuilt from an empty build folder and signed off,
   with the worst shift slack on SE and SI pins.
+
+- top-route-adjustment: the top on the new RTL stopped twice at global route,
+  where the gated clock nets cross the grid's via columns; first routes on a
+  copy with less held back, and 0.10 taken into the flow (no overflow).
