@@ -399,14 +399,14 @@ area with utilization over the rows left after macros and halos.
      - 37
      - not routed
      - not read
-   * - top-route-adjustment (0.10 held back), in the flow
+   * - top-route-adjustment (0.10 held back), in the flow, stopped in its repair after routing
      - mtr_top
-     - global route
+     - detailed route (global route figures)
      - -43.1
      - -957.6
      - +20.0 / +8.6
      - 0
-     - routing
+     - 21 markers
      - not read
 
 Hold in the placement rows is before any hold repair, where the partitions'

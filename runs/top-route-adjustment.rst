@@ -93,5 +93,50 @@ took 283 s and ended with no overflow, setup -43.1 ps (TNS -957.6 ps) and hold
 at -69.0 ps and +0.1 / -7.2 ps. The worst setup paths run from the dispatch
 FIFO's head to ``mt_req_tick`` of the request station, 36 cells.
 
-Not yet known: whether detailed routing converges as well with less held back.
-The build of record routed with 0.15.
+Detailed routing on that global route ran its 16 iterations (the stage's bound)
+from 18,763 markers after the first to 21 after the last (6 shorts, 8 metal
+spacing, 3 end-of-line keep-out, 4 recheck); the repair after routing routes the
+whole design again and takes those markers with it. Read on the routed design
+before repair, at SS: setup -135.8 ps (TNS -5,976.9 ps), hold -77.3 ps, 366 slew
+misses; at FF hold -107.3 ps. The repair's edit sessions added 288 cells at SS,
+147 for hold at FF and 44 at SS, and its route of the whole design was at 45
+markers after its 13th iteration when the build was stopped, at the end of the
+session, so the repaired top has no figures.
+
+scan_en's nets behind the clock gate clones
+-------------------------------------------
+
+The routed design's slew report at SS, before repair, heads with the SE pins of
+the dispatch FIFO's entry gates and their clones::
+
+    u_dispatch.g_entry_9_.u_entry_gate.u_icg/SE  320.00  828.12 -508.12 (VIOLATED)
+    u_dispatch.g_entry_8_.u_entry_gate.u_icg/SE  320.00  828.09 -508.09 (VIOLATED)
+
+One ``scan_en`` net there (``net4072``) has 77 loads, the SE pins of the entry
+gates' clones, on one BUFx16f. The clock tree stage adds the clones after the
+resize stage has built ``scan_en``'s tree, and every later ``repair_design``
+runs with ``scan_en`` held at 0 by the functional constraints. On a copy of the
+clock tree database, on placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``repair_design``
+     - nets repaired
+     - worst SE slew at SS
+     - SE pins over 320 ps
+   * - not run
+     - 
+     - 412.0 ps
+     - 59
+   * - with the case analysis held
+     - 31 (62 buffers)
+     - 412.0 ps
+     - 59
+   * - with the case analysis lifted
+     - 33 (64 buffers)
+     - 217.3 ps
+     - 0
+
+Global routing's and the repair stage's ``repair_design`` now run a second time
+with the case analysis lifted. No build has run with that change yet.

@@ -205,6 +205,11 @@ if {$step eq "repair"} {
   set slew_before [repair_slew_violations ss $reports/11_route_slew_ss.rpt]
   flow_report 11_eco_before
   repair_design -slew_margin 10
+
+  # Repair scan_en's nets with its case analysis lifted, as global routing does
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10
+  set_case_analysis 0 [get_ports scan_en]
   set sized_up [repair_size_up_slew_drivers]
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal
   set_false_path -hold -from [get_clocks clk] -to [get_clocks axi_clk]

@@ -74,7 +74,14 @@ if {[htree_retrim]} {
   flow_report 10_groute_trimmed
 }
 
+# The clock gate clones join scan_en's nets, which the functional case analysis
+# holds constant, and repair_design leaves a constant net alone: the dispatch
+# FIFO's clone SE pins read 828 ps of slew at SS after routing (run record
+# top-route-adjustment). Its nets are repaired with the case lifted.
 repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 groute_legalize
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 groute_legalize

@@ -55,8 +55,13 @@ Both partitions were rebuilt at commit badc18a from an empty build folder and
 give SIGNOFF PASS. The top has not been built to GDS on the current RTL and
 constraints. Its first two builds at this RTL stopped at global routing with
 overflow in the spine, where the gated clock nets cross the grid's via columns;
-global routing now holds back 0.10 of each layer instead of 0.15, and a first
-route on that setting has no overflow (commit 51ea6ee). The top's figures below
+global routing now holds back 0.10 of each layer instead of 0.15 (commit
+51ea6ee). The third build routed globally with no overflow and in detail to 21
+markers, and was stopped during its repair after routing (run record
+top-route-adjustment). That build also showed `scan_en`'s nets behind the clock
+gate clones left unrepaired under the functional case analysis (828 ps of slew
+after routing); global routing and the repair after routing now repair them
+with the case analysis lifted, which no build has run yet. The top's figures below
 therefore still come from the build of record, the top of commit 621743d (run
 record top-final-eco), on the RTL before the core reset change and with the
 shift constraints that held `scan_en` at 1. They are figures of that layout,
