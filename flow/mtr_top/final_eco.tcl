@@ -6,7 +6,8 @@
 #    V5 and V6 cuts as single vias, which splits the stacks' M6 pieces (M6.W.2), and
 #    each V7 array gets an M7 patch past its end cuts (V7.M7.EN.1). Only the stacks
 #    change: the new M6 and M7 shapes lie inside the old ones.
-# 2. Drivers over 90% of the slew limit at SS are sized up on the routed parasitics.
+# 2. Drivers over 90% of the slew limit at SS are sized up on the routed parasitics,
+#    and the far loads of nets whose loads stay over it are split off behind repeaters.
 # 3. The paths into the partitions' inputs that arrive later than the input budget
 #    after the partition's mean clock are sized up, cell by cell, at SS.
 # 4. Cells of failing setup paths take the SLVT flavour of their master, which keeps
@@ -395,6 +396,160 @@ set slow_after [final_eco_slow_drivers 288.0]
 lappend lines "slew_over_288ps_before [dict size $slow]" "slew_drivers_sized_up $sized_up" \
   "slew_over_288ps_after [dict size $slow_after]"
 
+# Loads still over 288 ps at SS. A driver's own pin can meet the limit while the far
+# loads of its wire do not: on the top of run record top-rebuild-repair, the SE pins of
+# the dispatch FIFO's entry gates read 408 ps on nets of 41 and 44 loads over 100 um
+# from one BUFx16f, and nets of hold cells with a single far load up to 436 ps. The
+# loads of such a net are grouped along x, no group wider than 25 um, and each group
+# further than half that from the driver gets a repeater halfway between the driver
+# and the group's centre (nearer the driver where halfway lies over a partition),
+# which drives that group alone. A hold cell's net gets the same hold cell as its
+# repeater, so that the path keeps its delay; any other net a BUFx12f in the
+# driver's flavour. Where a hold cell's wire crosses a partition, a BUFx12f beside
+# the hold cell drives the wire and the same hold cell beside the group drives the
+# group. Clock nets, ports and the partitions' and SRAMs' outputs are left alone. The
+# 25 um and the placements were judged on placement estimates only.
+proc final_eco_slow_loads {limit_ps} {
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical */* -filter "direction == input"] {
+    if {[final_eco_pin_slew $pin] <= $limit_ps} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    dict lappend nets [sta::sta_to_db_net $net] [get_full_name $pin]
+  }
+  return $nets
+}
+# A repeater of the given master centred at (x, y) in dbu on the net, driving the given
+# input pins; returns its name and master
+proc final_eco_repeater {index master x y net iterms} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    flow_fail "split: no master $master"
+  }
+  set name final_eco_split_$index
+  set inst [odb::dbInst_create $block $cell $name]
+  $inst setLocation [expr {$x - [$cell getWidth] / 2}] [expr {$y - [$cell getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set out [odb::dbNet_create $block ${name}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  return [list $name $master]
+}
+proc final_eco_split_nets {limit_ps span_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {round($span_um * $dbu)}]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set added {}
+  dict for {net pins} [final_eco_slow_loads $limit_ps] {
+    set name [$net getName]
+    set driver ""
+    set loads {}
+    set clock 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK GCLK}} {
+        set clock 1
+      }
+      # The pin's own place: a partition's pin lies at its edge, far from its centre
+      lassign [$iterm getAvgXY] found px py
+      if {!$found} {
+        flow_fail "split: no place for the pin [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend loads [list $px $py $iterm]
+    }
+    if {$driver eq "" || $clock || [llength [$net getBTerms]] || [[$driver getMaster] isBlock]} {
+      puts "Split: $name left alone: a port, a partition or an SRAM drives it, or it feeds a clock pin"
+      continue
+    }
+    set dbox [$driver getBBox]
+    set dx [expr {([$dbox xMin] + [$dbox xMax]) / 2}]
+    set dy [expr {([$dbox yMin] + [$dbox yMax]) / 2}]
+    set groups {}
+    set group {}
+    foreach load [lsort -integer -index 0 $loads] {
+      if {[llength $group] && [lindex $load 0] - [lindex $group 0 0] > $span} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $load
+    }
+    lappend groups $group
+    set driver_master [[$driver getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $driver_master -> driver_base flavour]} {
+      flow_fail "split: no flavour in the master $driver_master of [$driver getName]"
+    }
+    set hold_cell [regexp {^HB\dxp67$} $driver_base]
+    foreach group $groups {
+      set xs {}
+      set ys {}
+      foreach load $group {
+        lappend xs [lindex $load 0]
+        lappend ys [lindex $load 1]
+      }
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      if {abs($x - $dx) + abs($y - $dy) < $span / 2} continue
+      # Halfway, or nearer the driver where halfway lies over a partition or an SRAM
+      for {set step 10} {$step >= 0} {incr step -1} {
+        set rx [expr {$dx + ($x - $dx) * $step / 20}]
+        set ry [expr {$dy + ($y - $dy) * $step / 20}]
+        set covered 0
+        foreach box $blocks {
+          lassign $box x0 y0 x1 y1
+          if {$rx >= $x0 && $rx <= $x1 && $ry >= $y0 && $ry <= $y1} {
+            set covered 1
+          }
+        }
+        if {!$covered} break
+      }
+      set iterms {}
+      foreach load $group {
+        lappend iterms [lindex $load 2]
+      }
+      if {$hold_cell && $step == 0} {
+        # A hold cell whose wire crosses a partition: a BUFx12f beside it drives the
+        # wire, and the same hold cell beside the group keeps the path's delay
+        set far [final_eco_repeater [llength $added] $driver_master $x $y $net $iterms]
+        lappend added [lindex $far 0]
+        set near [final_eco_repeater [llength $added] BUFx12f_ASAP7_75t_$flavour $rx $ry $net \
+          [list [[$block findInst [lindex $far 0]] findITerm A]]]
+        lappend added [lindex $near 0]
+        puts [format "Split: %s from %s (%s) at (%.1f, %.1f) um across a partition, %s beside it, %s at (%.1f, %.1f) um" \
+          $name [$driver getName] $driver_master [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] \
+          [lindex $near 1] [lindex $far 1] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      } else {
+        set master [expr {$hold_cell ? $driver_master : "BUFx12f_ASAP7_75t_$flavour"}]
+        set repeater [final_eco_repeater [llength $added] $master $rx $ry $net $iterms]
+        lappend added [lindex $repeater 0]
+        puts [format "Split: %s from %s (%s) at (%.1f, %.1f) um, %d of %d loads (%d over %.0f ps on the net) to %s at (%.1f, %.1f) um" \
+          $name [$driver getName] $driver_master [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] [llength $group] \
+          [llength $loads] [llength $pins] $limit_ps [lindex $repeater 1] [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}]]
+      }
+    }
+  }
+  return $added
+}
+sta::worst_slack_cmd max
+set slow_loads [final_eco_slow_loads 288.0]
+set split [final_eco_split_nets 288.0 25.0]
+lappend lines "slew_nets_with_loads_over_288ps [dict size $slow_loads]" "slew_split_repeaters [llength $split]"
+
 set means [final_eco_partition_means]
 set late [final_eco_late_inputs $means]
 lappend lines "inputs_over_budget_before [dict size $late]"
@@ -624,6 +779,14 @@ set flavoured_routed [final_eco_setup_flavour $setup_margin_ps 6]
 set setup_final [expr {[sta::worst_slack_cmd max] * 1e12}]
 lappend lines [format "setup_ss_routed_ps %.1f" $setup_routed] "setup_cells_to_slvt_routed [llength [lsort -unique $flavoured_routed]]" \
   [format "setup_ss_final_ps %.1f" $setup_final]
+set routed_slow 0
+foreach pin [get_pins -hierarchical */*] {
+  if {[final_eco_pin_slew $pin] > 320.0} {
+    incr routed_slow
+    puts [format "Slew on the new wires: %s at %.1f ps" [get_full_name $pin] [final_eco_pin_slew $pin]]
+  }
+}
+lappend lines "slew_pins_over_320ps_routed $routed_slow"
 
 global_connect
 foreach inst $untouchable {
