@@ -408,6 +408,42 @@ area with utilization over the rows left after macros and halos.
      - 0
      - 21 markers
      - not read
+   * - top-rebuild-repair (commit 8eeb45e), global route
+     - mtr_top
+     - global route
+     - -64.0
+     - -1,900.1
+     - +20.2 / +8.2
+     - 0
+     - not routed
+     - not read
+   * - top-rebuild-repair, routed, before repair
+     - mtr_top
+     - detailed route
+     - -132.9
+     - -5,978.4
+     - -73.5 / -111.4
+     - 0
+     - 4 markers
+     - not read
+   * - top-rebuild-repair, round 1 routed, before round 2
+     - mtr_top
+     - repair after routing, round 1
+     - -122.2
+     - -3,900.5
+     - -23.5 / -77.4
+     - 0
+     - 4 markers
+     - not read
+   * - top-rebuild-repair, round 2 routed (sessions of one corner)
+     - mtr_top
+     - repair after routing, round 2
+     - -48.7
+     - -1,258.9
+     - +17.7 / +8.9
+     - 0
+     - 10 markers
+     - not read
 
 Hold in the placement rows is before any hold repair, where the partitions'
 misses come from their -40 ps minimum input delay with ideal clocks. Rows from
@@ -501,3 +537,8 @@ Records
 - top-route-adjustment: the top on the new RTL stopped twice at global route,
   where the gated clock nets cross the grid's via columns; first routes on a
   copy with less held back, and 0.10 taken into the flow (no overflow).
+- top-rebuild-repair: the top at commit 8eeb45e through global and detailed
+  routing and the repair rounds; each round's route of the whole design takes
+  setup back to about -120 ps (one 105 um net that the repair split, routed on
+  M2 to M4, holds most of it on the worst path); the final ECO now splits nets
+  whose far loads stay over the slew limit.

@@ -55,17 +55,21 @@ Both partitions were rebuilt at commit badc18a from an empty build folder and
 give SIGNOFF PASS. The top has not been built to GDS on the current RTL and
 constraints. Its first two builds at this RTL stopped at global routing with
 overflow in the spine, where the gated clock nets cross the grid's via columns;
-global routing now holds back 0.10 of each layer instead of 0.15 (commit
-51ea6ee). The third build routed globally with no overflow and in detail to 21
-markers, and was stopped during its repair after routing (run record
-top-route-adjustment). That build also showed `scan_en`'s nets behind the clock
-gate clones left unrepaired under the functional case analysis (828 ps of slew
-after routing); global routing and the repair after routing now repair them
-with the case analysis lifted, which no build has run yet. The top's figures below
-therefore still come from the build of record, the top of commit 621743d (run
-record top-final-eco), on the RTL before the core reset change and with the
-shift constraints that held `scan_en` at 1. They are figures of that layout,
-not of the current design.
+global routing now holds back 0.10 of each layer instead of 0.15 (run record
+top-route-adjustment). The build at commit 8eeb45e routed globally with no
+overflow and in detail to 4 markers, and ran both rounds of repair after
+routing (run record top-rebuild-repair). Each round meets setup and hold on its
+own reading before its route of the whole design; routed, the top reads setup
+-122.2 ps at SS after round 1 (most of the worst path's loss on one 105 um net
+that the repair split and the router put on M2 to M4) and -48.7 ps after round
+2, with hold +17.7 / +8.9 ps at SS / FF and 10 markers. Its route repair and
+final ECO were stopped at the end of the session. Nets whose far loads stay
+over the slew limit, among them `scan_en`'s nets to the dispatch FIFO's gates
+(SE pins up to 408 ps at SS), are now split behind repeaters in the final ECO,
+which has not run on a routed build with that change. The top's figures below therefore still come
+from the build of record, the top of commit 621743d (run record top-final-eco),
+on the RTL before the core reset change and with the shift constraints that held
+`scan_en` at 1. They are figures of that layout, not of the current design.
 
 Open beyond the top's rebuild, each in `signoff/pending` with its figure and
 cause: the top's static IR drop, flat hold at FF on one meter's outputs, the
