@@ -460,7 +460,9 @@ transfer. BUSY at that edge is:
 
 - 1 from the fourth edge after the later of the AW and W transfers of a
   COMMAND or CONFIG write up to the edge before that write's ``s_axi_bvalid``
-  rises
+  rises, except that a write taken after an AXI reset while an operation taken
+  before the reset is still completing can read 0 at up to two edges before its
+  own operation starts
 - 0 at the edge at which that ``s_axi_bvalid`` rises
 - 1 after an AXI reset while an operation taken by the core before the reset
   is still completing
