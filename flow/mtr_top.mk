@@ -164,8 +164,8 @@ top-droute: $(TOP_BUILD)/11_route.odb
 # every net that they leave alone. The second round repairs what the first one's
 # route changed: in the first round's route, the nets that the repair had changed
 # took new guides among the kept ones, and a few of them came out on the lower
-# layers (run record top-eco-guides). The nets of any markers left are routed
-# again in top-fix, which feeds the fill stage.
+# layers (run record top-eco-guides). The final ECO reads the second round's
+# database and routes the whole design again, so markers left here are its work.
 top_eco = $(call top_run,openroad -no_init -exit $(TOP_FLOW)/eco.tcl,TOP_ECO_STEP=$(1) TOP_ECO_IN=$(2) TOP_ECO_OUT=$(3) TOP_ECO_ROUTED=$(4) TOP_ECO_REPORT=$(5) $(6),$(3))
 
 # One round: the routed database $(1), the round's name $(2), its result $(3)
@@ -190,7 +190,9 @@ $(TOP_BUILD)/11_eco.odb: $(TOP_BUILD)/11_eco.stamp
 .PHONY: top-eco
 top-eco: $(TOP_BUILD)/11_eco.odb
 
-# The markers that the repaired top's routing left, routed again
+# The markers that the repaired top's routing left, routed again. Outside the
+# chain since the final ECO reads the repair's database: on the top at 8eeb45e its
+# router sat over 30 minutes on one worker with 47 markers
 $(TOP_BUILD)/11_fix.stamp: $(TOP_BUILD)/11_eco.odb top-always
 	@$(call top_stamp,$< $(@D)/reports/eco_drc.rpt $(TOP_FLOW)/fix.tcl flow/common/repair.tcl $(TOP_COMMON))
 
@@ -203,7 +205,7 @@ top-fix: $(TOP_BUILD)/11_fix.odb
 
 # Final ECO on the routed top: the grid's stacks with split cuts, drivers over 90%
 # of the slew limit, and the paths into partition inputs later than their budget
-$(TOP_BUILD)/11_final_eco.stamp: $(TOP_BUILD)/11_fix.odb top-always
+$(TOP_BUILD)/11_final_eco.stamp: $(TOP_BUILD)/11_eco.odb top-always
 	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/final_eco.tcl flow/common/repair.tcl $(TOP_COMMON) $(TOP_VIEWS))
 
 $(TOP_BUILD)/11_final_eco.odb: $(TOP_BUILD)/11_final_eco.stamp

@@ -20,7 +20,7 @@ source $::env(FLOW_ROOT)/flow/mtr_top/setup.tcl
 source $::env(FLOW_ROOT)/flow/common/repair.tcl
 set ::clock_tree_built 1
 set started [clock seconds]
-set stage_in 11_fix
+set stage_in 11_eco
 set stage_out 11_final_eco
 set reports $build/reports
 file mkdir $reports $build/logs
@@ -744,7 +744,7 @@ if {[llength $unguided]} {
 puts "Route: wires of $cleared nets removed, every net keeps its guides"
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # The routes write their marker reports in a folder of their own, so that the repair
-# stage's report, an input of the fix stage, stays as it was
+# stage's report, which the fix stage reads, stays as it was
 set reports $build/reports/final_eco
 file mkdir $reports
 file delete $reports/eco_drc.rpt
@@ -762,6 +762,8 @@ lassign [repair_markers $reports/eco_drc.rpt] markers marked
 puts "Route: $markers markers after the route of the whole design"
 set markers_route $markers
 if {$markers} {
+  # Save the route first, since the repair of a few nets can sit long on one worker
+  flow_save ${stage_out}_full
   set_routing_layers -signal $signal_layers -clock $clock_layers
   repair_destroy_wires $marked
   set markers [repair_route]

@@ -14,8 +14,7 @@ file mkdir $reports $build/logs
 # nets that the markers name lose their wires and are routed again among the kept
 # wires, in the partitions' rounds of up to 8 iterations, three at most. With only
 # a few nets to route, the router's first iterations, which keep every other net,
-# leave it room around them. The fill stage reads this stage's database; without
-# markers it is the repaired top unchanged.
+# leave it room around them. Without markers it is the repaired top unchanged.
 set drc_report $reports/eco_drc.rpt
 if {![file exists $drc_report]} {
   flow_fail "no marker report of the repaired top's routing: $drc_report"

@@ -176,8 +176,8 @@ it.
 | `make meter-final`, `make lookup-final` | a partition through clock tree, routing, repair after routing, fill, GDS and its timing views |
 | `make top-final` | the top to GDS, with the partitions' layouts merged and each copy's box checked |
 | `make top-eco` | the top's repair after routing in two rounds: edit sessions at SS, TT and FF, then the whole design routed again in detail on the routing stage's guides |
-| `make top-fix` | the signal nets named by the last routing markers of the repaired top, routed again |
-| `make top-final-eco` | the final ECO on the routed top: the grid's stacks with split cuts, slow drivers, late partition inputs, SLVT and one repeater on failing setup paths, and the whole design routed again on its guides; the fill stage reads its database |
+| `make top-fix` | the signal nets named by the last routing markers of the repaired top, routed again; outside the chain since the final ECO reads the repair's database, and last run in the build of record (commit 621743d) |
+| `make top-final-eco` | the final ECO on the repaired top: the grid's stacks with split cuts, slow drivers and the far loads of slow nets, late partition inputs, SLVT and repeaters on failing setup paths, and the whole design routed again on its guides; the fill stage reads its database |
 | `make scan-in-proof` | proves on the routed netlists that every `scan_in` reaches only SI pins, which the functional constraints' exception needs |
 | `make mutant-proof` | proves the window entry's surviving reset mutant equivalent (`make mutant-proof-fail` shows it failing where it must) |
 | `make signoff` | every level rebuilt and signed off, and the project's scripts, with one summary |
