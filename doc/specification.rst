@@ -1275,8 +1275,12 @@ themselves were run only in the models.
        twice in a row, with a B pending and an operation in the core
      - AXI reset acting one edge late, master reset rule
      - ``test=axi_reset``
-   * - a core reset with a COMMAND write in flight, and the first access after it
-     - AXI reset asserted by the core reset, lost command
+   * - a core reset with a COMMAND write in flight, and the first access after
+       it; core resets of one and two edges with a METER_RD, TENANT_RD or
+       CONFIG write in the core, with a TENANT_RD transferred 2 to 9 edges
+       before the reset, and with requests queued while ``rst_n`` is low
+     - AXI reset asserted by the core reset, lost command, a req taken while
+       lost is set, lost cleared while req is high
      - ``test=core_reset``
    * - bursts of misses on one partition after power-up and after a core
        reset, on every partition and sub-bank, against the lone-descriptor

@@ -2618,6 +2618,7 @@ module mtr_tb;
   longint mon_extra = 0;
   longint mon_post_accepted = 0;
   longint mon_post_verdicts = 0;
+  bit mon_write_waiting = 1'b0;
   int mon_tag_epoch [int];
   logic [15:0] mon_current [$];
   logic [15:0] mon_previous [$];
@@ -2680,6 +2681,7 @@ module mtr_tb;
           mon_extra = 0;
           mon_post_accepted = 0;
           mon_post_verdicts = 0;
+          mon_write_waiting = 1'b0;
           mon_previous = mon_current;
           mon_current.delete();
         end
@@ -2692,6 +2694,7 @@ module mtr_tb;
       // desc_ready, verdict_valid and axi_phase are low no later than the edge after the first low edge, and
       // desc_ready rises at least one cycle after rst_n is sampled high
       if (mon_low_edge >= 0 && mon_edge == mon_low_edge + 2) begin
+        mon_write_waiting = b_expected && s_axi_bvalid !== 1'b1;
         short_check({desc_ready, verdict_valid, axi_phase} === 3'b000,
                     $sformatf("desc_ready, verdict_valid, axi_phase = %b%b%b two edges after the first low edge",
                               desc_ready, verdict_valid, axi_phase));
@@ -2710,7 +2713,7 @@ module mtr_tb;
   // rst_n low after edge E-1 and high again before E+edges, so that exactly the given number of edges sample it low.
   // The model and the trace move to the new epoch at the first edge that samples rst_n high, after the one verdict
   // allowed at E+1.
-  task automatic short_reset_pulse(input int edges);
+  task automatic short_reset_pulse(input int edges, input bit op_in_core = 1'b0);
     longint outstanding;
     @(posedge clk);
     #(reset_offset);
@@ -2726,7 +2729,7 @@ module mtr_tb;
     rst_n = 1'b1;
     @(posedge clk);
     #(reset_offset);
-    u_scoreboard.model.core_reset(1'b0);
+    u_scoreboard.model.core_reset(op_in_core);
     accept_edges.delete();
     accepted_since_reset = 0;
     config_shift = 4'd8;
@@ -2755,11 +2758,24 @@ module mtr_tb;
   int short_batch = 0;
   longint short_batch_slowest = 0;
 
+  // Responses allowed for an operation, one bit per BRESP code, and the newest response seen
+  localparam logic [3:0] ALLOW_OKAY = 4'b0001;
+  localparam logic [3:0] ALLOW_SLVERR = 4'b0100;
+  localparam logic [3:0] ALLOW_EITHER = 4'b0101;
+  logic [1:0] short_resp = OKAY;
+
+  function automatic string allowed_name(input logic [3:0] allowed);
+    if (allowed == ALLOW_EITHER) return "OKAY or SLVERR";
+    return (allowed == ALLOW_SLVERR) ? "SLVERR" : "OKAY";
+  endfunction
+
   // Wait for an operation, from the cycle given, with the bound on its B (the wait also covers the OP_SLOT, OP_TICK
   // and RESULT reads that follow the B)
-  task automatic short_wait_op(input longint id, input longint start, input string what, input bit quiet = 1'b0);
+  task automatic short_wait_op(input longint id, input longint start, input string what, input bit quiet = 1'b0,
+                               input logic [3:0] allowed = ALLOW_OKAY);
     logic [1:0] resp;
     bit done;
+    string wanted;
     while (op_retired <= id) begin
       @(posedge clk);
       if (edge_count - start > SHORT_OP_BOUND) begin
@@ -2768,12 +2784,14 @@ module mtr_tb;
     end
     #(reset_offset);
     wait_operation(id, resp, done);
-    if (quiet && done && resp === OKAY) begin
+    short_resp = resp;
+    wanted = (allowed == ALLOW_OKAY) ? "" : $sformatf(", %s allowed", allowed_name(allowed));
+    if (quiet && done && allowed[resp] === 1'b1) begin
       short_batch++;
       if (edge_count - start > short_batch_slowest) short_batch_slowest = edge_count - start;
     end else begin
-      short_check(done && resp === OKAY, $sformatf("%s answered %s after %0d cycles", what, stim.resp_name(resp),
-                                                   edge_count - start));
+      short_check(done && allowed[resp] === 1'b1, $sformatf("%s answered %s after %0d cycles%s", what,
+                                                            stim.resp_name(resp), edge_count - start, wanted));
     end
   endtask
 
@@ -2834,6 +2852,199 @@ module mtr_tb;
       short_check(1'b1, $sformatf("%s: partition %0d, %0d misses on one sub-bank, the first %0d undelayed", what,
                                   partition, BURST_LENGTH, WINDOW_DEPTH));
     end
+  endtask
+
+  // Edge at which rst_n was first sampled low, counted like edge_count
+  function automatic longint short_low_edge();
+    return mon_low_edge + edge_count - mon_edge;
+  endfunction
+
+  // Wait for the AW and W transfers of a write to the address. The poll falls just after the write engine's drive
+  // point, so it returns in the cycle of the transfer edge.
+  task automatic short_wait_transfer(input longint marker, input logic [15:0] address, output longint transfer);
+    longint start;
+    start = edge_count;
+    while (!(write_handshake_edge > marker && write_handshake_address == address)) begin
+      @(posedge clk);
+      #(drive_offset + reset_offset);
+      if (edge_count - start > SHORT_OP_BOUND) begin
+        short_fail($sformatf("write to %04h not transferred within %0d cycles", address, SHORT_OP_BOUND));
+      end
+    end
+    transfer = write_handshake_edge;
+  endtask
+
+  // A B taken or valid before axi_clk stopped is kept with OKAY, so the write would not be lost. The watch samples
+  // the B two edges after the reset's first low edge, which a reset of one edge has not yet reached on return.
+  task automatic short_expect_waiting(input string what);
+    while (mon_edge < mon_low_edge + 2) begin
+      @(posedge clk);
+      #(reset_offset);
+    end
+    if (!mon_write_waiting) fail($sformatf("bench setup: %s answered before axi_clk stopped", what));
+  endtask
+
+  // An operation in the core at a short reset, in mid-traffic, then a STATUS read and a TENANT_RD queued while rst_n
+  // is low. Traffic runs on the hot meter and the lead-in meters only, so only they are written again.
+  task automatic short_op_in_core(input string name, input int opcode, input int index, input int edges,
+                                  input flow_t hot, input flow_t lead [4], input logic [127:0] config_stage);
+    longint marker;
+    longint start;
+    longint transfer;
+    longint busy_edge;
+    longint queued;
+    longint held;
+    longint id;
+    longint status_id;
+    longint tenant_id;
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit done;
+    string operation;
+    string what;
+    int tc;
+    int tp;
+    hot_flows = {hot};
+    cold_flows.delete();
+    foreach (lead[partition]) cold_flows.push_back(lead[partition]);
+    traffic_hot_percent = 60;
+    traffic_idle_max = 0;
+    address = (opcode == OP_CONFIG_WR) ? REG_CONFIG : REG_COMMAND;
+    if (opcode == OP_CONFIG_WR) begin
+      operation = "CONFIG write";
+    end else if (opcode == OP_METER_RD) begin
+      operation = $sformatf("METER_RD %0d", index);
+    end else begin
+      operation = $sformatf("TENANT_RD %0d", index);
+    end
+    what = $sformatf("%s: %s", name, operation);
+    $display("NOTE %s: traffic, then rst_n low at %0d edge(s) with the %s in the core", name, edges, operation);
+
+    // Start traffic, then issue the operation
+    start_traffic();
+    wait_cycles(stim.random_range(100, 300));
+    marker = edge_count;
+    start = edge_count;
+    id = stim.start_operation(opcode, index, (opcode == OP_CONFIG_WR) ? config_stage : '0,
+                              (opcode == OP_CONFIG_WR) ? 4'b0011 : 4'hF, 1'b0);
+
+    // Read STATUS, holding its R, until BUSY shows the operation in the core
+    short_wait_transfer(marker, address, transfer);
+    hold_until_in_core(id, held);
+    busy_edge = edge_count;
+
+    // Reset, and queue a STATUS read and a TENANT_RD while rst_n is low
+    fork
+      short_reset_pulse(edges, 1'b1);
+      begin
+        wait (rst_n === 1'b0);
+        queued = edge_count;
+        status_id = axi_read_issue(REG_STATUS);
+        tenant_id = stim.start_operation(OP_TENANT_RD, 221, '0, 4'hF, 1'b0);
+      end
+    join
+    $display("NOTE %s: write transferred at edge %0d, STATUS.BUSY read 1 at edge %0d, rst_n first low at edge %0d",
+             name, transfer, busy_edge, short_low_edge());
+
+    // Check that the write still waited for its B when axi_clk stopped
+    short_expect_waiting(what);
+
+    // Release the held R and collect every response
+    hold_responses = 1'b0;
+    axi_read_wait(held, value, resp, done);
+    short_check(done && resp === OKAY && value === 32'h3,
+                $sformatf("%s: STATUS read held over the reset returned %08h %s, READY and BUSY", name, value,
+                          stim.resp_name(resp)));
+    short_wait_op(id, start, $sformatf("%s in the core at the reset", what), 1'b0, ALLOW_SLVERR);
+    axi_read_wait(status_id, value, resp, done);
+    short_check(done && resp === OKAY && value[1] === 1'b1,
+                $sformatf("%s: STATUS read queued while rst_n was low returned %08h %s, READY", name, value,
+                          stim.resp_name(resp)));
+    short_wait_op(tenant_id, queued, $sformatf("%s: TENANT_RD 221 queued while rst_n was low", name));
+    short_check(last_result === {96'd0, image_tenant[221]},
+                $sformatf("%s: TENANT_RD 221 returned %032h, tenant entry %08h", name, last_result,
+                          image_tenant[221]));
+
+    // Check the configuration after the reset. Whether a lost CONFIG write took effect is not defined.
+    short_wait_ready();
+    read_register(REG_CONFIG, value, OKAY);
+    if (opcode == OP_CONFIG_WR) begin
+      short_check(value === 32'h0908 || value === config_stage[31:0],
+                  $sformatf("%s: CONFIG reads %08h after the reset, the reset or the written values", name, value));
+    end else begin
+      short_check(value === 32'h0908, $sformatf("%s: CONFIG reads %08h after the reset, the reset values", name,
+                                                value));
+    end
+
+    // Write the configuration and the meters in use again, and read them back
+    short_operation(OP_CONFIG_WR, 0, config_stage, $sformatf("%s: CONFIG write", name));
+    read_register(REG_CONFIG, value, OKAY);
+    short_check(value === config_stage[31:0], $sformatf("%s: CONFIG reads %08h, as written", name, value));
+    tc = stim.random_range(20000, 60000);
+    tp = stim.random_range(60000, 120000);
+    short_write_meter(int'(hot.meter), tc, tp, name);
+    short_read_meter(int'(hot.meter), tc, tp, name);
+    foreach (lead[partition]) begin
+      short_write_meter(int'(lead[partition].meter), 1500, 3000, name);
+      short_read_meter(int'(lead[partition].meter), 1500, 3000, name);
+    end
+    read_register(REG_STATUS, value, OKAY);
+    short_check(value === 32'h2, $sformatf("%s: STATUS reads %08h, READY and not BUSY", name, value));
+
+    // Resume traffic
+    start_traffic();
+    wait_cycles(SHORT_TRAFFIC);
+    stop_traffic();
+    short_check_answered(name);
+  endtask
+
+  // A TENANT_RD whose COMMAND write was transferred 2 to 9 clk edges (the offset) before rst_n is first sampled low,
+  // with no traffic. STATUS.BUSY reads 0 at the first three axi_clk edges after the transfers and 1 from the fourth,
+  // 8 clk edges on, and the core may still act at the edge after the reset's first low edge (interface, Register map
+  // and Resets). So up to offset 4 the write is still held in the slave and gets OKAY, from offset 8 it is in the
+  // core and gets SLVERR, and in between the interface allows either.
+  task automatic short_transfer_sweep(input string name);
+    longint marker;
+    longint start;
+    longint transfer;
+    longint id;
+    logic [3:0] allowed;
+    logic [31:0] value;
+    string what;
+    $display("NOTE %s: a TENANT_RD transferred 2 to 9 edges before rst_n is first sampled low, no traffic", name);
+    for (int edges = 1; edges <= 2; edges++) begin
+      for (int offset = 2; offset <= 9; offset++) begin
+        allowed = (offset <= 4) ? ALLOW_OKAY : (offset >= 8) ? ALLOW_SLVERR : ALLOW_EITHER;
+        what = $sformatf("%s: TENANT_RD 221 transferred %0d edges before a reset of %0d edge(s)", name, offset,
+                         edges);
+
+        // Issue the read and reset at the chosen edge after its transfer
+        marker = edge_count;
+        start = edge_count;
+        id = stim.start_operation(OP_TENANT_RD, 221, '0, 4'hF, 1'b0);
+        short_wait_transfer(marker, REG_COMMAND, transfer);
+        repeat (offset - 2) @(posedge clk);
+        short_reset_pulse(edges, offset >= 8);
+        short_check(short_low_edge() - transfer == longint'(offset),
+                    $sformatf("%s: rst_n first sampled low %0d edges after the transfer", what,
+                              short_low_edge() - transfer));
+
+        // Check that the write still waited for its B when axi_clk stopped
+        short_expect_waiting(what);
+
+        // Wait for B, and check the result of a read that ran after the reset
+        short_wait_op(id, start, what, 1'b0, allowed);
+        if (short_resp === OKAY) begin
+          short_check(last_result === {96'd0, image_tenant[221]},
+                      $sformatf("%s: returned %032h, tenant entry %08h", what, last_result, image_tenant[221]));
+        end
+        short_wait_ready();
+      end
+    end
+    read_register(REG_CONFIG, value, OKAY);
+    short_check(value === 32'h0908, $sformatf("%s: CONFIG reads %08h after the resets, the reset values", name,
+                                              value));
   endtask
 
   task automatic test_short_core_reset();
@@ -3029,6 +3240,44 @@ module mtr_tb;
       foreach (lead[partition]) stim.read_meter(int'(lead[partition].meter));
       wait_ops();
     end
+
+    // Reset with a METER_RD, a TENANT_RD or a CONFIG write in the core, at one and at two edges
+    short_op_in_core("case 4", OP_METER_RD, int'(hot.meter), 1, hot, lead, config_stage);
+    short_op_in_core("case 5", OP_TENANT_RD, 221, 2, hot, lead, config_stage);
+    short_op_in_core("case 6", OP_CONFIG_WR, 0, 1, hot, lead, config_stage);
+    short_op_in_core("case 7", OP_METER_RD, int'(lead[1].meter), 2, hot, lead, config_stage);
+    short_op_in_core("case 8", OP_TENANT_RD, 222, 1, hot, lead, config_stage);
+    short_op_in_core("case 9", OP_CONFIG_WR, 0, 2, hot, lead, config_stage);
+
+    // Reset at every edge from a write's transfer into the core
+    short_transfer_sweep("case 10");
+
+    // Write the configuration and every meter in use again
+    name = "case 10";
+    short_operation(OP_CONFIG_WR, 0, config_stage, $sformatf("%s: CONFIG write", name));
+    hot_tc = stim.random_range(20000, 60000);
+    hot_tp = stim.random_range(60000, 120000);
+    short_write_meter(used[0], hot_tc, hot_tp, name);
+    for (int i = 1; i < used.size(); i++) short_write_meter(used[i], 1500, 3000, name, 1'b1);
+    short_batch_check($sformatf("%s: METER_WR of the other %0d meters in use, one after another", name,
+                                used.size() - 1));
+    short_read_meter(used[0], hot_tc, hot_tp, name);
+    foreach (lead[partition]) short_read_meter(int'(lead[partition].meter), 1500, 3000, name);
+
+    // Watch for verdicts with no descriptor outstanding, then run the credit bursts and traffic on every flow
+    watch_verdicts = mon_verdicts;
+    $display("NOTE %s: watching verdict_valid for %0d cycles with no descriptor outstanding", name, SHORT_WATCH);
+    wait_cycles(SHORT_WATCH);
+    short_check(mon_verdicts == watch_verdicts && u_scoreboard.model.outstanding() == 0,
+                $sformatf("%s: %0d verdict_valid pulses in %0d cycles after the operations", name,
+                          mon_verdicts - watch_verdicts, SHORT_WATCH));
+    short_credit_bursts(bursts, lead, idle_latency, name);
+    hot_flows = {hot};
+    cold_flows = cold;
+    start_traffic();
+    wait_cycles(SHORT_TRAFFIC);
+    stop_traffic();
+    short_check_answered(name);
     $display("NOTE short_core_reset: %0d checks passed, %0d failed", short_passed, short_failed);
   endtask
 
