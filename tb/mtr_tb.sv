@@ -1912,8 +1912,9 @@ module mtr_tb;
   endtask
 
   // Hold every response and read STATUS until the command in flight shows in the core. The R of the last read
-  // stays pending, and so does the command's B. Call it only when every earlier operation has left the core,
-  // because STATUS.BUSY does not say which operation it is.
+  // stays pending. The command's B is not held, because BREADY is already high from the write's transfer, so a
+  // caller that needs the B outstanding must check that it has not come. Call it only when every earlier operation
+  // has left the core, because STATUS.BUSY does not say which operation it is.
   task automatic hold_until_in_core(input longint id, output longint held);
     logic [31:0] data;
     logic [1:0] resp;
