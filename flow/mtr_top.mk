@@ -205,11 +205,19 @@ top-fix: $(TOP_BUILD)/11_fix.odb
 
 # Final ECO on the routed top: the grid's stacks with split cuts, drivers over 90%
 # of the slew limit, and the paths into partition inputs later than their budget
-$(TOP_BUILD)/11_final_eco.stamp: $(TOP_BUILD)/11_eco.odb top-always
-	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/final_eco.tcl flow/common/repair.tcl $(TOP_COMMON) $(TOP_VIEWS))
+$(TOP_BUILD)/11_final_eco_full.stamp: $(TOP_BUILD)/11_eco.odb top-always
+	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/final_eco.tcl $(TOP_FLOW)/final_eco_lib.tcl flow/common/repair.tcl $(TOP_COMMON) $(TOP_VIEWS))
+
+$(TOP_BUILD)/11_final_eco_full.odb: $(TOP_BUILD)/11_final_eco_full.stamp
+	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/final_eco.tcl)
+	@cat $(@D)/reports/11_final_eco_full.rpt
+
+# Then the markers of its route, and setup and slew on its wires
+$(TOP_BUILD)/11_final_eco.stamp: $(TOP_BUILD)/11_final_eco_full.odb top-always
+	@$(call top_stamp,$< $(@D)/reports/final_eco/eco_drc.rpt $(TOP_BUILD)/11_eco.odb $(TOP_SDC) $(TOP_FLOW)/final_eco_routed.tcl $(TOP_FLOW)/final_eco_lib.tcl flow/common/repair.tcl $(TOP_COMMON) $(TOP_VIEWS))
 
 $(TOP_BUILD)/11_final_eco.odb: $(TOP_BUILD)/11_final_eco.stamp
-	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/final_eco.tcl)
+	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/final_eco_routed.tcl)
 	@cat $(@D)/reports/11_final_eco.rpt
 
 .PHONY: top-final-eco

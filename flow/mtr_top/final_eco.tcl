@@ -13,11 +13,12 @@
 # 4. Cells of failing setup paths take the SLVT flavour of their master, which keeps
 #    their wires, and a net whose wire alone takes over 40 ps gets a repeater.
 # The changed cells are legalized alone, their nets get guides among the kept ones,
-# the whole design is routed again in detail on the guides, and the flavour pass
-# runs again on the new wires.
+# and the whole design is routed again in detail on the guides. The route's markers,
+# and setup and slew on its wires, are final_eco_routed.tcl's work.
 
 source $::env(FLOW_ROOT)/flow/mtr_top/setup.tcl
 source $::env(FLOW_ROOT)/flow/common/repair.tcl
+source $::env(FLOW_ROOT)/flow/mtr_top/final_eco_lib.tcl
 set ::clock_tree_built 1
 set started [clock seconds]
 set stage_in 11_eco
@@ -353,9 +354,6 @@ proc final_eco_size_path {pin} {
 # function that drives their net fastest. The repair rounds left u_west.g114/Y at
 # 337.6 ps (rise; 246.3 ps fall), a net that they did not change (run record
 # top-eco-guides); 99 drivers stand over 70% of the limit.
-proc final_eco_pin_slew {pin} {
-  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-}
 proc final_eco_slow_drivers {limit_ps} {
   set slow {}
   foreach pin [get_pins -hierarchical */* -filter "direction == output"] {
@@ -577,59 +575,6 @@ lappend lines "input_cells_resized $budget_resized" "inputs_over_budget_after [d
 # flavour pass runs again. On the released top the first pass took setup at SS from
 # -58.3 to -17.3 ps, and the rest lay on one 88 um net (net7252, 82.3 ps of wire)
 # from wire7363 to the tick multiplexers (run record top-final-eco).
-proc final_eco_same_footprint {a b} {
-  set db [ord::get_db]
-  set ma [$db findMaster $a]
-  set mb [$db findMaster $b]
-  if {$ma eq "NULL" || $mb eq "NULL" || [$ma getWidth] != [$mb getWidth] || [$ma getHeight] != [$mb getHeight]} {
-    return 0
-  }
-  foreach ta [$ma getMTerms] {
-    set tb [$mb findMTerm [$ta getName]]
-    if {$tb eq "NULL"} {
-      return 0
-    }
-    foreach side {a b} term [list $ta $tb] {
-      set boxes_$side {}
-      foreach mpin [$term getMPins] {
-        foreach shape [$mpin getGeometry] {
-          lappend boxes_$side [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-      }
-    }
-    if {[lsort $boxes_a] ne [lsort $boxes_b]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# Returns the names of the cells swapped
-proc final_eco_setup_flavour {margin_ps passes} {
-  set swapped {}
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    set ends [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count 500 -endpoint_path_count 1]
-    set count 0
-    foreach end $ends {
-      foreach point [get_property $end points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} continue
-        set cell [get_cells -of_objects $pin]
-        set master [get_property $cell ref_name]
-        if {![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $master -> base flavor] || $flavor eq "SL"} continue
-        set target ${base}_ASAP7_75t_SL
-        if {![final_eco_same_footprint $master $target]} continue
-        replace_cell [get_full_name $cell] $target
-        lappend swapped [get_full_name $cell]
-        incr count
-      }
-    }
-    puts [format "Setup flavour: pass %d, %d endpoints under %.1f ps, %d cells to SLVT, worst %.1f ps" \
-      $pass [llength $ends] $margin_ps $count [expr {[sta::worst_slack_cmd max] * 1e12}]]
-    if {!$count} break
-  }
-  return $swapped
-}
 
 # Returns the repeaters added
 proc final_eco_long_wires {delay_ps} {
@@ -760,47 +705,14 @@ if {$failed} {
 }
 lassign [repair_markers $reports/eco_drc.rpt] markers marked
 puts "Route: $markers markers after the route of the whole design"
-set markers_route $markers
-if {$markers} {
-  # Save the route first, since the repair of a few nets can sit long on one worker
-  flow_save ${stage_out}_full
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  repair_destroy_wires $marked
-  set markers [repair_route]
-}
 set reports $build/reports
-lappend lines "nets_rerouted $cleared" "route_drc_markers_full $markers_route" "route_drc_markers $markers"
-
-# Setup on the new wires: the routed top is extracted in a session of its own, and
-# the cells of the paths under the margin take the SLVT flavour again, which keeps
-# their wires
-flow_save ${stage_out}_routed
-read_spef -corner ss [repair_extract ${stage_out}_routed]
-set setup_routed [expr {[sta::worst_slack_cmd max] * 1e12}]
-set flavoured_routed [final_eco_setup_flavour $setup_margin_ps 6]
-set setup_final [expr {[sta::worst_slack_cmd max] * 1e12}]
-lappend lines [format "setup_ss_routed_ps %.1f" $setup_routed] "setup_cells_to_slvt_routed [llength [lsort -unique $flavoured_routed]]" \
-  [format "setup_ss_final_ps %.1f" $setup_final]
-set routed_slow 0
-foreach pin [get_pins -hierarchical */*] {
-  if {[final_eco_pin_slew $pin] > 320.0} {
-    incr routed_slow
-    puts [format "Slew on the new wires: %s at %.1f ps" [get_full_name $pin] [final_eco_pin_slew $pin]]
-  }
-}
-lappend lines "slew_pins_over_320ps_routed $routed_slow"
-
-global_connect
-foreach inst $untouchable {
-  if {[$block findInst [$inst getName]] ne "NULL"} {
-    $inst setDoNotTouch 1
-  }
-}
-flow_check_supplies
-flow_save $stage_out
-
-lappend lines "runtime_${stage_out}_s [expr {[clock seconds] - $started}]"
-set out [open $reports/$stage_out.rpt w]
+lappend lines "nets_rerouted $cleared" "route_drc_markers_full $markers" \
+  "runtime_${stage_out}_full_s [expr {[clock seconds] - $started}]"
+set out [open $reports/${stage_out}_full.rpt w]
 puts $out [join $lines \n]
 close $out
 puts [join $lines \n]
+
+# The markers, setup and slew on the new wires follow in final_eco_routed.tcl, on
+# this database
+flow_save ${stage_out}_full
