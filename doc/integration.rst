@@ -807,14 +807,16 @@ The following figures rest on estimates.
 
 The following items are open.
 
-* Both partitions are signed off (SIGNOFF PASS in the release run). The top
-  is not: it signs off OPEN, with every check passed but the static IR drop
-  (5.71% on VDD and 6.81% on VSS at ``u_lookup``, limit 2%), which stands in
-  ``signoff/pending`` with its figure and cause (run record top-final-eco).
-  Across the levels, flat hold at FF on ``u_meter3``'s outputs (-8.3 ps) and
-  45 partition outputs earlier than their 48 ps budget, the clock's insertion
-  (611.7 ps at SS) and skew (200.1 ps), and one H-tree net off M6 and M7 near
-  the root miss the project's own checks.
+* Both partitions are signed off (SIGNOFF PASS). The top is not: on the
+  current RTL it signs off FAIL (run record top-rebuild-repair). Setup and
+  hold are met in both modes and flat timing passes, but the final ECO's route
+  left 6 markers beside the grid's stacks in the spine (4 shorts), which fail
+  routing, DRC and LVS; the registers on the top's port paths spread 113.8 ps
+  at SS (at most 47 ps); and the static IR drop reads 5.71% on VDD and 6.81% on
+  VSS at ``u_lookup`` (limit 2%). Across the levels, the clock's skew (224.0 ps
+  at SS) misses the project's own check, and the H-tree layer check has no net
+  list for this layout. Each miss stands in ``signoff/pending`` with its figure
+  and cause.
 * The top's repair after routing (``make top-eco``) was not part of release
   1.0, whose top timing is that of the routed database without repair. It feeds
   the fill stage since: two rounds of edit sessions, each followed by a detailed

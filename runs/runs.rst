@@ -444,6 +444,15 @@ area with utilization over the rows left after macros and halos.
      - 0
      - 10 markers
      - not read
+   * - top-rebuild-repair, final ECO routed, markers kept (sign-off run)
+     - mtr_top
+     - final ECO, GDS, sign-off (SIGNOFF FAIL: routing, drc, lvs, clocks; ir open)
+     - +13.1
+     - 0
+     - +7.1 / +5.5
+     - 0
+     - 6 markers
+     - 4,432.0 um2, 58.4%
 
 Hold in the placement rows is before any hold repair, where the partitions'
 misses come from their -40 ps minimum input delay with ideal clocks. Rows from
@@ -541,4 +550,7 @@ Records
   routing and the repair rounds; each round's route of the whole design takes
   setup back to about -120 ps (one 105 um net that the repair split, routed on
   M2 to M4, holds most of it on the worst path); the final ECO now splits nets
-  whose far loads stay over the slew limit.
+  whose far loads stay over the slew limit. Then the final ECO to GDS and sign-off: its route
+  left 6 markers beside the grid's stacks that three repairs did not clear,
+  setup +13.1 ps and hold +5.5 ps in both modes, the port registers' skew
+  113.8 ps after the tap trim, and the route repair stage out of the chain.

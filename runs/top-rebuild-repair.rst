@@ -78,9 +78,7 @@ their extracted parasitics:
      - +17.7 ps
      - +8.9 ps (setup at FF +184.7 ps)
 
-The route repair stage (``make top-fix``) had taken the 10 markers' nets to 47
-markers after its third iteration when the build was stopped at the end of the
-session, so neither it nor the final ECO has a database from this build.
+The route repair stage and the final ECO follow in the sections below.
 
 Where the route takes the setup
 -------------------------------
@@ -150,12 +148,173 @@ the route keeps those nets under the limit is read on the stage's new line
 and a repeater makes a path's edge faster, so hold at FF on the split nets is
 read only at sign-off.
 
+Route repair stage
+------------------
+
+The route repair stage (``make top-fix``) takes the wires off the nets that the
+markers name and routes them again among the kept wires. On round 2's database
+its router went from 10 markers (all beside the grid's stacks in the spine, y 73
+to 79 um) to 401, 87 and 47 in its first three iterations and then sat for over
+30 minutes on one worker at 10% of its fourth, the first on guide tiles, as it
+had at the end of the session before. It was stopped. The final ECO routes the
+whole design again after its edits and reads the repair's database since
+commit 1193738; the route repair stage stays in the tree as ``make top-fix``,
+outside the chain.
+
+Final ECO
+---------
+
+The final ECO runs in two stages since commit 0ba7c60: ``final_eco.tcl`` makes
+the edits and routes the whole design on its guides (``11_final_eco_full``),
+and ``final_eco_routed.tcl`` deals with the route's markers, reads setup and
+slew on the new wires and holds the do-not-touch cells again. The first stage
+ran once, at commit 1193738, as one stage with the second; its commands up to
+the save of the route are those of ``final_eco.tcl`` now, so that database is
+kept. Its log was overwritten by a later run of the second stage, so the
+figures of its edits below were read from that log during the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - grid stacks
+     - 2,058 V7 arrays patched, no M6 piece over 0.64 um, no end cut short of
+       M7
+   * - drivers over 288 ps at SS
+     - 6, all sized up (among them ``u_west.g108``, ``g111``, ``g112`` to
+       INVx11 and INVx13, ``u_axi.w_data_14__reg`` and ``w_data_31__reg`` to
+       SDFHx4)
+   * - nets split behind repeaters
+     - 9 nets, 15 repeaters, among them ``scan_en``'s nets to the dispatch
+       FIFO's entry gates (``net6286``, ``net6287``, three repeaters each) and
+       ``mt_req_valid[1]`` and ``[2]``
+   * - partition inputs over the budget less the margin
+     - 10 before (``lk_in_kind[3:0]`` up to 394.5 ps after the lookup's mean
+       clock, ``u_meter2/mt_req_valid`` 317.1 ps), their paths sized
+   * - setup at SS before the route, flavour pass
+     - 51 endpoints under the 10 ps margin, 148 cells to SLVT in three passes,
+       worst +17.7 ps; no net needed a repeater
+   * - route of the whole design
+     - 26,138 nets, 20 iterations in about 72 minutes: 24,621, 9,132, ...,
+       12, 9, 6 markers
+
+The 6 markers lie beside the grid's stacks in the spine, among the dispatch
+FIFO's logic: 4 shorts (two on M2 at x 185.1 and 185.2 um, VDD to ``net3846``
+on M4 at x 196.1 um, VSS to ``_08652_`` on M6 at x 185.1 um), one M6 spacing
+and one V3 cut spacing. Here the VDD straps on M5 (x 185.23 to 185.35 um and
+196.03 to 196.15 um, y 68.3 to 84.0 um) reach the rails through stacks at every
+row, and the VSS stack's M6 sits at x 185.07 to 185.13 um.
+
+Three repairs of those markers were tried, each on the route's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair
+     - result
+   * - the marked nets routed again among the kept wires, 7 iterations a round
+       (the flow's rounds)
+     - 148, 27, 33 markers, then over 15 minutes on one worker at 10% of the
+       fourth iteration (the first on guide tiles); stopped
+   * - the same in rounds of 3 iterations, the marked nets' wires taken off
+       again between rounds
+     - round 1 stopped on a pin without access point
+       (``u_dispatch.g_entry_3_.entry_data_131__reg/D``); round 2, with that
+       cell's nets too: 262, then 106 markers; round 3 (36 nets): 1,078 at its
+       first iteration; stopped
+   * - a hard placement blockage over each marker, 0.35 um wider on each side,
+       then the moved cells' nets and the marked ones routed in 3 iterations
+     - 18 cells moved out (7.6 um at most, 54.5 um in all), 62 nets routed
+       again; 944 markers at 40% of the first iteration; stopped
+
+None converged, so the second stage keeps the route's 6 markers, with the
+blockage step left in the script and switched off. On its own wires the top
+reads setup +13.1 ps at SS, with no cell needing SLVT, and one pin over
+320 ps (``u_lookup/scan_in[0]``, 327.6 ps). The second stage took 47 s, the
+fill stage 57 s, and the GDS merge checked every partition copy against the
+DEF (5 of 5, no error).
+
+Sign-off
+--------
+
+``signoff run signoff/mtr_top.toml --record`` (12 threads, about 18 minutes) gave
+``SIGNOFF FAIL mtr_top (not signed off): 24 passed; failed: routing, drc, lvs,
+clocks; open: ir``. Routing, LVS (traced to the cells' pins) and DRC (on 128
+of the die's 640 windows) fail on the 6 markers above: the 4 shorts, M6.S.1
+and the M4 and M6 bends at the same spots. The static drop is that of the build
+of record (5.71% on VDD, 6.81% on VSS, at ``u_lookup``).
+
+``clocks`` fails on port skew: the registers on the top's port paths spread
+113.8 ps at SS, 74.7 ps at TT and 56.9 ps at FF around their mean (at most
+47.05 ps), with 147 of 192 over at SS; the earliest at SS is
+``u_west.lk_in_tenant_1__reg`` at 376.7 ps against a mean of 490.5 ps. The
+build of record passed this check. This build trims the taps again on the
+first global route (run record top-clock-gate-clones), where the west strip's
+tap read 594.7 ps against the top's 489.7 ps and lost 6 delay stages; the
+strip's port registers now lead the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - this build
+     - build of record
+   * - setup, functional mode, SS / TT / FF
+     - +13.1 / +125.0 / +187.9 ps
+     - +17.2 ps at SS
+   * - hold, SS / TT / FF
+     - +7.1 / +9.2 / +5.5 ps
+     - +23.9 / +13.5 / +5.8 ps
+   * - setup in shift mode, SS
+     - +3,340.2 ps
+     - ``scan_en`` untimed
+   * - port skew at SS
+     - 113.8 ps
+     - within 47.05 ps
+   * - mutants caught
+     - 96.7% (29 of 30), control 95%
+     - 96.7%
+
+In the shift mode, read from the endpoint table as for the partitions (run
+record shift-scan-enable): 6,440 SE endpoints (the clock gates' SE among
+them), 6,196 SI and 244 clock gate enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - SE setup
+     - SE hold
+     - SI setup
+     - SI hold
+   * - SS
+     - +3,340.2 (``u_west.lk_in_tuple_4__reg/SE``)
+     - +73.3 (``u_dispatch.g_response_2_.data_41__reg/SE``)
+     - +5,554.9
+     - +20.5 (``u_dispatch.mt_req_kind_0__reg/SI``)
+   * - FF
+     - +4,340.7
+     - +42.8
+     - +5,715.6
+     - +7.8 (``u_dispatch.g_entry_14_.entry_data_48__reg/SI``, behind an entry
+       gate)
+
+Power at sign-off's corner reads 161.3 mW, 152.7 mW of it in the partitions and
+SRAMs. One mutant survived in the draw of all: ``u_reset.core_ready_visible``
+inverted (``rtl/mtr_top_reset.sv``). ``make targets LEVEL=mtr_top``: 6
+passed, hold buffers 4.75% of the cell area, SLVT 12.1% of the cells,
+utilization 58.4% of the top's rows, channels 11.904 and 5.130 um.
+
+``make top-htree-layers`` stops: its list of H-tree nets, written by the clock
+tree stage, still names ``clk_stage_lookup_6``, which the trim on the global
+route took out (the lookup's tap lost a stage and each meter tap and the AXI
+tap gained one). The list is not written again after that trim, so the check
+has no net list for this layout.
+
 Not run
 -------
 
-The route repair stage to its end, the final ECO, the fill stage, the GDS,
-sign-off of the top (functional and shift modes, so no top figure for
-``scan_en``'s loads or the SI paths), ``make flat-timing``,
-``make clock-insertion`` and ``make top-htree-layers``. The databases up to
-round 2's route are kept in the build folder, so the next build starts at the
-route repair stage.
+Hold repair after the final ECO's edits (none in the flow). A repair of the
+markers that converges, a new trim of the west strip's tap, and a net list for
+the H-tree check after the trim.

@@ -52,39 +52,33 @@ needs (run record short-core-reset). The second part of the testbench's
 every level instead of holding it at 1 (run record shift-scan-enable).
 
 Both partitions were rebuilt at commit badc18a from an empty build folder and
-give SIGNOFF PASS. The top has not been built to GDS on the current RTL and
-constraints. Its first two builds at this RTL stopped at global routing with
-overflow in the spine, where the gated clock nets cross the grid's via columns;
-global routing now holds back 0.10 of each layer instead of 0.15 (run record
-top-route-adjustment). The build at commit 8eeb45e routed globally with no
-overflow and in detail to 4 markers, and ran both rounds of repair after
-routing (run record top-rebuild-repair). Each round meets setup and hold on its
-own reading before its route of the whole design; routed, the top reads setup
--122.2 ps at SS after round 1 (most of the worst path's loss on one 105 um net
-that the repair split and the router put on M2 to M4) and -48.7 ps after round
-2, with hold +17.7 / +8.9 ps at SS / FF and 10 markers. Its route repair and
-final ECO were stopped at the end of the session. Nets whose far loads stay
-over the slew limit, among them `scan_en`'s nets to the dispatch FIFO's gates
-(SE pins up to 408 ps at SS), are now split behind repeaters in the final ECO,
-which has not run on a routed build with that change. The top's figures below therefore still come
-from the build of record, the top of commit 621743d (run record top-final-eco),
-on the RTL before the core reset change and with the shift constraints that held
-`scan_en` at 1. They are figures of that layout, not of the current design.
+give SIGNOFF PASS. The top was built on them at commit 8eeb45e and finished with
+the final ECO of commit ab90d56 (run record top-rebuild-repair). It gives
+SIGNOFF FAIL: setup (+13.1 ps at SS) and hold (+5.5 ps at FF) are met in both
+modes, with `scan_en`'s loads and the SI paths timed in shift mode, and flat
+timing passes at SS and FF; but the final ECO's route of the whole design left
+6 markers beside the grid's stacks in the spine (4 shorts), which fail routing,
+DRC and LVS, and the registers on the top's port paths spread 113.8 ps at SS
+(at most 47 ps). Three repairs of the markers on the routed database did not
+converge. The port skew and the clock skew across the levels (224.0 ps at SS)
+come from the trim of the taps on the first global route, which took 6 delay
+stages out of the west strip's tap. The static IR drop is that of the build of
+record. Each miss stands in `signoff/pending` with its figure and cause.
 
-Open beyond the top's rebuild, each in `signoff/pending` with its figure and
-cause: the top's static IR drop, flat hold at FF on one meter's outputs, the
-clock's insertion and skew, and one H-tree net off M6 and M7. The clock gate
-clones and the tap trim on the global route (run record top-clock-gate-clones)
-took the routed, repaired top of that flow to `clk` insertion 525.7 ps and
-skew 154.9 ps at SS, but that top did not reach GDS either. The hand-off views
-are built with `make handoff HANDOFF_DRAFT=1`, which marks the top DRAFT in the
-manifest.
+The figures below for the top are those of this build. The build of record
+before it, the top of commit 621743d (run record top-final-eco), on the RTL
+before the core reset change and with the shift constraints that held
+`scan_en` at 1, signed off OPEN with only the IR drop open; its figures are
+named as such where they are still the best.
+
+The hand-off views are built with `make handoff HANDOFF_DRAFT=1`, which marks
+the top DRAFT in the manifest; they have not been built from this build.
 
 | level | outline (um) | standard-cell utilization |
 |---|---|---|
 | `mtr_meter` | 139.5 x 67.5 | 60.1% routed |
 | `mtr_lookup` | 97.5 x 149.04 | 26.0% routed (bounded by its 11 macros) |
-| `mtr_top` | 399.6 x 152.28 (60,851 um2, goal at most 61,000) | 56.8% of the top's rows in the build of record |
+| `mtr_top` | 399.6 x 152.28 (60,851 um2, goal at most 61,000) | 58.4% of the top's rows |
 
 Utilization is `make targets`' figure: standard-cell area over the level's rows.
 
@@ -92,36 +86,37 @@ Utilization is `make targets`' figure: standard-cell area over the level's rows.
 
 The partitions' figures come from their rebuild at commit badc18a, signed off
 with `signoff run` (run record shift-scan-enable). The top's figures and those
-across the levels come from the build of record (run record top-final-eco,
-commit 621743d), the top after its final ECO signed off with `signoff run` and
-checked with `make flat-timing`, `make clock-insertion` and the other scripts
-named in the table. Neither was one `make signoff` command. The SRAMs have a
+across the levels come from the top built at commit 8eeb45e with the final ECO
+of commit ab90d56 (run record top-rebuild-repair), signed off with `signoff run`
+and checked with `make flat-timing`, `make clock-insertion` and the other
+scripts named in the table; a figure marked "build of record" is that of the
+top of commit 621743d (run record top-final-eco). Neither was one `make signoff` command. The SRAMs have a
 typical view only, so every slack that touches them is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Throughput, random meters, a fifth on eight hot meters | at least 0.9 per cycle | 0.999 | bench `test=workload`, sign-off runs at badc18a |
-| Latency, acceptance to `verdict_valid`, idle block | at most 30 cycles | 25 | bench `test=workload`, sign-off runs at badc18a |
-| Sign-off verdict | SIGNOFF PASS | meter PASS, lookup PASS; top OPEN in the build of record (ir; 28 checks passed), not run on the current RTL | sign-off runs |
-| Setup, routed, worst mode and corner | 0 ps | meter +10.3, lookup +56.5 ps; top +17.2 ps (SS, build of record) | sign-off runs |
-| Hold, routed | 0 ps | meter +9.7, lookup +8.7 ps; top +23.9 (SS), +13.5 (TT), +5.8 ps (FF, build of record) | sign-off runs |
-| Hold and setup in shift mode on `scan_en`'s loads and SI paths | 0 ps | meter +105.7 / +24.8 ps hold, lookup +93.2 / +22.5 ps hold at SS (setup above 5,300 ps); the top's shift mode with `scan_en` timed not yet run | partitions' sign-off runs, `timing/shift` |
+| Throughput, random meters, a fifth on eight hot meters | at least 0.9 per cycle | 0.999 | bench `test=workload`, sign-off runs at badc18a and of the top |
+| Latency, acceptance to `verdict_valid`, idle block | at most 30 cycles | 25 | bench `test=workload`, sign-off runs at badc18a and of the top |
+| Sign-off verdict | SIGNOFF PASS | meter PASS, lookup PASS; top FAIL (routing, drc, lvs and clocks failed, ir open; 24 checks passed) | sign-off runs |
+| Setup, routed, worst mode and corner | 0 ps | meter +10.3, lookup +56.5, top +13.1 ps (SS) | sign-off runs |
+| Hold, routed | 0 ps | meter +9.7, lookup +8.7 ps; top +7.1 (SS), +9.2 (TT), +5.5 ps (FF) | sign-off runs |
+| Hold and setup in shift mode on `scan_en`'s loads and SI paths | 0 ps | hold on SE / SI at SS: meter +105.7 / +24.8, lookup +93.2 / +22.5, top +73.3 / +20.5 ps; top at FF +42.8 / +7.8 ps; setup above 3,300 ps at every level | sign-off runs, `timing/shift` |
 | Slew | 320 ps | every level passes | sign-off runs |
-| Port skew in a partition | at most 47 ps | meter 15.1, lookup 35.9 ps; the top's clock checks pass in the build of record | sign-off runs |
-| DRC, LVS, routing | clean | clean at every level; the top's DRC on three draws of 128 of its 640 windows (default, `--seed 2`, `--seed 3`) in the build of record | sign-off runs |
-| Static IR drop | 1% per partition, 2% top | meter 0.54%, lookup 0.86%; top VDD 5.71%, VSS 6.81% (build of record) | sign-off runs |
+| Port skew in a partition | at most 47 ps | meter 15.1, lookup 35.9 ps; the top's port registers 113.8 ps at SS (74.7 TT, 56.9 FF) in its clocks check | sign-off runs |
+| DRC, LVS, routing | clean | clean at both partitions; the top fails on 6 router markers (4 shorts) beside the grid's stacks in the spine; the build of record was clean | sign-off runs |
+| Static IR drop | 1% per partition, 2% top | meter 0.54%, lookup 0.86%; top VDD 5.71%, VSS 6.81% | sign-off runs |
 | Outline of the top | at most 61,000 um2 | 60,851 um2 | sign-off run |
-| Cells at synthesis | meter 20,000 (ceiling 40,000), lookup 19,000 (38,000), top 13,000 (26,000) | meter 20,151, lookup 6,607, top 18,448 at the current RTL | sign-off runs, `make top-synth` |
+| Cells at synthesis | meter 20,000 (ceiling 40,000), lookup 19,000 (38,000), top 13,000 (26,000) | meter 20,151, lookup 6,607, top 18,443 | sign-off runs |
 | Partition utilization | start at 54% | meter 60.1%, lookup 26.0% routed | `make targets` |
 | Plain channels between partitions | at most 12 um | 11.904 um west, 5.130 um central | `make targets LEVEL=mtr_top` |
-| SLVT share of cells | at most 35% | meter 16.1%, lookup 11.2%; top 12.6% (build of record) | `make targets` |
-| Hold cells, share of cell area | under 10% | meter 6.34%, lookup 9.37%; top 5.51% (build of record) | `make targets` |
-| Mutants caught | 85% at the partition | meter 100% of the draw (control 95%), lookup 90% of the draw (control 100%); top 96.7% (29 of 30), control 95% at the current RTL | sign-off runs, `make signoff-function` |
+| SLVT share of cells | at most 35% | meter 16.1%, lookup 11.2%, top 12.1% | `make targets` |
+| Hold cells, share of cell area | under 10% | meter 6.34%, lookup 9.37%, top 4.75% | `make targets` |
+| Mutants caught | 85% at the partition | meter 100% of the draw (control 95%), lookup 90% of the draw (control 100%); top 96.7% (29 of 30), control 95%, survivor `u_reset.core_ready_visible` inverted | sign-off runs, `make signoff-function` |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both partitions and at the top | sign-off runs |
-| Insertion delay | at most 595 ps, 714 ps through the divider | `clk` 611.7 ps at a dispatch FIFO register, `axi_clk` 533.5 ps at SS (build of record); on the top of run record top-clock-gate-clones, repaired after routing, before its final ECO: `clk` 525.7 ps, `axi_clk` 552.5 ps | `make clock-insertion` |
-| Skew across both levels | at most 100 ps | `clk` 200.1 ps at SS, 154.2 ps at FF (5% OCV included; hold into the divider +17.7 and +3.4 ps); `axi_clk` 85.9 ps (build of record); on the top of run record top-clock-gate-clones, before its final ECO: `clk` 154.9 and 109.5 ps (hold into the divider +40.4 and +17.4 ps), `axi_clk` 96.4 ps | `make clock-insertion` |
-| Flat timing, 5% OCV | closed | passes at SS (every boundary path and port budget); at FF `u_meter3`'s outputs miss hold by 8.3 ps and 45 partition outputs leave earlier than their 48 ps budget (build of record); with the partitions of run record partition-output-margin, whose layouts the rebuild at badc18a repeats, against that top, no output is early and `u_meter3` misses by 6.3 ps; on the top of run record top-clock-gate-clones, before its final ECO: passes at FF, 5 failures at SS (`lk_in_kind[3:0]` and `lk_in_ticket[4]` late for the lookup's 300 ps input budget) | `make flat-timing` |
-| H-tree on M6 and M7 | no trunk off them | `clk_root` 52.1 um on M2 to M5 (5.0 allowed), build of record | `make top-htree-layers` |
+| Insertion delay | at most 595 ps, 714 ps through the divider | `clk` 575.2 ps at a meter's SRAM, `axi_clk` 595.8 ps at SS | `make clock-insertion` |
+| Skew across both levels | at most 100 ps | `clk` 224.0 ps at SS, 151.0 ps at FF (5% OCV included; hold into the divider +42.0 and +18.1 ps); `axi_clk` 99.0 and 56.4 ps | `make clock-insertion` |
+| Flat timing, 5% OCV | closed | passes at SS and FF: every boundary path and partition port budget (worst boundary hold +5.3 ps at FF, `u_lookup/lk_out_rdata[104]`) | `make flat-timing` |
+| H-tree on M6 and M7 | no trunk off them | the check stops: its net list predates the trim of the taps on the global route; `clk_root` 52.1 um on M2 to M5 (5.0 allowed) in the build of record | `make top-htree-layers` |
 | Scan shift through every chain | every chain returns its pattern | all 12 chains of the stitched top at commit 51ea6ee with both partitions in place, and both partitions alone (16 passed, 0 failed) | `make scan-shift` |
 | Four-state reset simulation | no control output unknown | passes on the current RTL | `make reset-sim` |
 
@@ -137,7 +132,8 @@ typical view only, so every slack that touches them is an estimate.
 | `mtr_top` routed without repair (release 1.0), as streamed | runs/mtr_top-routed.png (partitions drawn as grey blocks, the top's M3 to M7) |
 | `mtr_top` routed, repaired in the flow before the final ECO, as streamed | runs/top-eco-guides-routed.png (run record top-eco-guides) |
 | `mtr_top` routed after an earlier repair, not kept | runs/top-eco-route-routed.png (run record top-eco-route) |
-| `mtr_top` routed after the final ECO (the flow's result), as streamed | runs/top-final-eco-routed.png (run record top-final-eco) |
+| `mtr_top` routed after the final ECO, build of record, as streamed | runs/top-final-eco-routed.png (run record top-final-eco) |
+| `mtr_top` routed after the final ECO on the current RTL (the flow's result), as streamed | runs/top-rebuild-routed.png (run record top-rebuild-repair) |
 | `mtr_top` after the final ECO of run record top-final-eco-blockages, not kept, as streamed | runs/top-final-eco-blockages-routed.png |
 
 ## Repository
