@@ -111,7 +111,7 @@ typical view only, so every slack that touches them is an estimate.
 | Plain channels between partitions | at most 12 um | 11.904 um west, 5.130 um central | `make targets LEVEL=mtr_top` |
 | SLVT share of cells | at most 35% | meter 16.1%, lookup 11.2%, top 12.1% | `make targets` |
 | Hold cells, share of cell area | under 10% | meter 6.34%, lookup 9.37%, top 4.75% | `make targets` |
-| Mutants caught | 85% at the partition | meter 100% of the draw (control 95%), lookup 90% of the draw (control 100%); top 96.7% (29 of 30), control 95%, survivor `u_reset.core_ready_visible` inverted | sign-off runs, `make signoff-function` |
+| Mutants caught | 85% at the partition | meter 100% of the draw (control 95%), lookup 90% of the draw (control 100%); top 96.7% (29 of 30), control 95%; the top's survivors are `u_reset.core_ready_visible` inverted, which no zero-delay simulation can see, and a control mutant proven equivalent (design review, Gaps in the checks) | sign-off runs, `make signoff-function` |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both partitions and at the top | sign-off runs |
 | Insertion delay | at most 595 ps, 714 ps through the divider | `clk` 575.2 ps at a meter's SRAM, `axi_clk` 595.8 ps at SS | `make clock-insertion` |
 | Skew across both levels | at most 100 ps | `clk` 224.0 ps at SS, 151.0 ps at FF (5% OCV included; hold into the divider +42.0 and +18.1 ps); `axi_clk` 99.0 and 56.4 ps | `make clock-insertion` |
