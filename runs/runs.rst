@@ -551,6 +551,6 @@ Records
   setup back to about -120 ps (one 105 um net that the repair split, routed on
   M2 to M4, holds most of it on the worst path); the final ECO now splits nets
   whose far loads stay over the slew limit. Then the final ECO to GDS and sign-off: its route
-  left 6 markers beside the grid's stacks that three repairs did not clear,
+  left 6 markers beside the grid's stacks that four repairs did not clear,
   setup +13.1 ps and hold +5.5 ps in both modes, the port registers' skew
   113.8 ps after the tap trim, and the route repair stage out of the chain.

@@ -206,7 +206,7 @@ and one V3 cut spacing. Here the VDD straps on M5 (x 185.23 to 185.35 um and
 196.03 to 196.15 um, y 68.3 to 84.0 um) reach the rails through stacks at every
 row, and the VSS stack's M6 sits at x 185.07 to 185.13 um.
 
-Three repairs of those markers were tried, each on the route's database:
+Four repairs of those markers were tried, each on the route's database:
 
 .. list-table::
    :header-rows: 1
@@ -227,8 +227,14 @@ Three repairs of those markers were tried, each on the route's database:
        then the moved cells' nets and the marked ones routed in 3 iterations
      - 18 cells moved out (7.6 um at most, 54.5 um in all), 62 nets routed
        again; 944 markers at 40% of the first iteration; stopped
+   * - the kept route routed again in place, nothing taken off, 5 iterations
+       (a trial on a copy of the second stage's database, 6 threads)
+     - stopped after 7 minutes of its first iteration on the same pin without
+       access point (``u_dispatch.g_entry_3_.entry_data_131__reg/D``)
 
-None converged, so the second stage keeps the route's 6 markers, with the
+None converged. The pin without access point that stopped two of them lies
+outside the markers' spots and was routed by the route of the whole design.
+The second stage keeps the route's 6 markers, with the
 blockage step left in the script and switched off. On its own wires the top
 reads setup +13.1 ps at SS, with no cell needing SLVT, and one pin over
 320 ps (``u_lookup/scan_in[0]``, 327.6 ps). The second stage took 47 s, the
@@ -316,5 +322,5 @@ Not run
 -------
 
 Hold repair after the final ECO's edits (none in the flow). A repair of the
-markers that converges, a new trim of the west strip's tap, and a net list for
+markers that converges (the pin without access point is not explained), a new trim of the west strip's tap, and a net list for
 the H-tree check after the trim.

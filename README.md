@@ -59,7 +59,7 @@ modes, with `scan_en`'s loads and the SI paths timed in shift mode, and flat
 timing passes at SS and FF; but the final ECO's route of the whole design left
 6 markers beside the grid's stacks in the spine (4 shorts), which fail routing,
 DRC and LVS, and the registers on the top's port paths spread 113.8 ps at SS
-(at most 47 ps). Three repairs of the markers on the routed database did not
+(at most 47 ps). Four repairs of the markers on the routed database did not
 converge. The port skew and the clock skew across the levels (224.0 ps at SS)
 come from the trim of the taps on the first global route, which took 6 delay
 stages out of the west strip's tap. The static IR drop is that of the build of
