@@ -234,6 +234,12 @@ Four repairs of those markers were tried, each on the route's database:
 
 None converged. The pin without access point that stopped two of them lies
 outside the markers' spots and was routed by the route of the whole design.
+That register (x 167.3 to 168.6 um, y 73.7 um) abuts a pair of straps on M5,
+VSS at x 168.84 to 168.96 um and VDD at 169.03 to 169.15 um, each with a stack
+to the rails at every row, the column where the build of record's trials had
+their markers (x 169 um); every marker of this route lies beside such a column
+too. Keeping cells a few sites clear of the stack columns at placement would
+leave their pins room, but it needs the top placed again.
 The second stage keeps the route's 6 markers, with the
 blockage step left in the script and switched off. On its own wires the top
 reads setup +13.1 ps at SS, with no cell needing SLVT, and one pin over
