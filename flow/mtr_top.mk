@@ -141,7 +141,7 @@ top-cts: $(TOP_BUILD)/9_cts.odb
 
 # Global routing with repair
 $(TOP_BUILD)/10_groute.stamp: $(TOP_BUILD)/9_cts.odb top-always
-	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/htree_lib.tcl flow/common/chains.tcl $(TOP_COMMON) $(TOP_VIEWS))
+	@$(call top_stamp,$< $(TOP_SDC) $(TOP_FLOW)/groute.tcl flow/common/chains.tcl $(TOP_COMMON) $(TOP_VIEWS))
 
 $(TOP_BUILD)/10_groute.odb: $(TOP_BUILD)/10_groute.stamp
 	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/groute.tcl)

@@ -6,6 +6,12 @@ top_open 11_final_eco
 set block [ord::get_db_block]
 set reports $build/reports
 
+# The keep-outs under the grid's M5 strap pairs served placement only; the fill
+# goes under them as well
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # Fill every gap left in the rows; the taps stay where they are. Each implant needs
 # fillers of its own flavour, so every listed filler is used in every flavour.
 set fillers {}

@@ -1,7 +1,6 @@
 # Top global routing
 
 source $::env(FLOW_ROOT)/flow/mtr_top/setup.tcl
-source $::env(FLOW_ROOT)/flow/mtr_top/htree_lib.tcl
 source $::env(FLOW_ROOT)/flow/common/chains.tcl
 set ::clock_tree_built 1
 top_open 9_cts
@@ -50,29 +49,14 @@ proc groute_legalize {} {
   estimate_parasitics -global_routing
 }
 
-# Trim the H-tree's taps again on the route's parasitics, against the top's own
-# tap. The route slows the west branch and the spine's local trees more than the
-# east branch: on the stage's route at commit 6f2391d the meters' taps totalled
-# 445 ps at SS against 516 ps for the lookup and 512.5 ps for the top's
-# registers, and the skew read 213.3 ps; trimmed so on a copy, 154.9 ps, with the
-# lookup's latest sink at 559.5 ps against 586.4 (run record
-# top-clock-gate-clones).
-set htree_tap_pins [dict create lookup u_lookup/clk meter0 u_meter0/clk meter1 u_meter1/clk \
-  meter2 u_meter2/clk meter3 u_meter3/clk top htree_local_top/A strip htree_local_strip/A axi htree_local_axi/A]
-# The design is then routed again from the start: after these edits an
-# incremental route, begun before or after them, left the parasitics estimate
-# stopped (EST-0104).
-set_propagated_clock [all_clocks]
-if {[htree_retrim]} {
-  detailed_placement -max_displacement $legalize_displacement
-  top_check_sides
-  estimate_parasitics -placement
-  file delete $reports/congestion.rpt
-  global_route -congestion_report_file $reports/congestion.rpt -allow_congestion \
-    -congestion_iterations $route_iterations
-  estimate_parasitics -global_routing
-  flow_report 10_groute_trimmed
-}
+# The H-tree's taps keep the trim of the clock tree stage, made on placement
+# estimates. Trimming them again here on the route's parasitics, as the stage did
+# up to commit 252c27e, moved them away from what the routed design reads: at
+# commit 8eeb45e the global route put 231.7 ps at SS on the west branch's end at
+# the strip's first delay stage, against 144.4 ps on placement estimates and
+# 153.8 ps in the final extraction, so the strip's tap read 105 ps late, lost six
+# stages and ended 115 ps ahead of the top's registers at sign-off (run record
+# top-strip-keepouts).
 
 # The clock gate clones join scan_en's nets, which the functional case analysis
 # holds constant, and repair_design leaves a constant net alone: the dispatch

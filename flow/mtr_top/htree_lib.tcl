@@ -1,9 +1,9 @@
-# H-tree procedures, shared by the clock tree stage (htree.tcl) and the global
-# routing stage
+# H-tree procedures of the clock tree stage (htree.tcl and cts.tcl)
 
-# Place a cell at the free row site nearest to (x, y) in um and fix it for the
-# placer. The room kept is that of the widest trim cell, so that a later swap
-# never lands on a tap cell or another clock buffer.
+# Place a cell at the free row site nearest to (x, y) in um, outside fixed cells
+# and hard placement blockages, and fix it for the placer. The room kept is that
+# of the widest trim cell, so that a later swap never lands on a tap cell or
+# another clock buffer.
 proc htree_place {name master x y} {
   global htree_trim_cells
   set block [ord::get_db_block]
@@ -34,6 +34,12 @@ proc htree_place {name master x y} {
       set right [expr {max($right, [$other xMin] + $room)}]
     }
     lappend blocked [list [$other xMin] [$other yMin] $right [$other yMax]]
+  }
+  # The grid's keep-outs under the M5 strap pairs hold for the tree's cells too
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set other [$blockage getBBox]
+    lappend blocked [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]]
   }
   foreach candidate [lrange [lsort -integer -index 0 $rows] 0 19] {
     set row [lindex $candidate 1]
@@ -415,75 +421,4 @@ proc htree_report {insertions} {
     puts $out [format "%-24s %6.1f %s" $name $span [expr {$span >= $htree_layer_span_um ? [join $htree_layers " "] : "any"}]]
   }
   close $out
-}
-
-# Trim the taps again on the parasitics loaded now (the global route's), against
-# the top's own tap: a tap that has fallen behind it loses delay stages and one
-# that runs ahead gets more. Partition insertion comes from the views, and that
-# of the local trees is measured from their registers. Returns the number of
-# stages taken out or put in.
-proc htree_retrim {} {
-  global htree_tap_pins strip_modules
-  set block [ord::get_db_block]
-  set insertions [dict create]
-  foreach {master views} [list mtr_meter $::env(TOP_METER_VIEWS) mtr_lookup $::env(TOP_LOOKUP_VIEWS)] {
-    set in [open $views/clock_insertion.txt]
-    foreach line [split [read $in] \n] {
-      if {[regexp {^\s*(ss|ff)_mean_ps\s+([0-9.]+)\s*$} $line -> corner value]} {
-        dict set insertions $master $corner $value
-      }
-    }
-    close $in
-    foreach corner {ss ff} {
-      if {![dict exists $insertions $master $corner]} {
-        flow_fail "$views/clock_insertion.txt has no ${corner}_mean_ps"
-      }
-    }
-  }
-  set registers [dict create top {} strip {} axi {}]
-  foreach inst [$block getInsts] {
-    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [$inst getName] eq "u_clock_divider.divider_reg"} continue
-    set tap [expr {[chain_clock_root [[$inst findITerm CLK] getNet]] eq "axi_clk" ? "axi" : "top"}]
-    foreach pattern $strip_modules {
-      if {$tap eq "top" && [string match $pattern [$inst getName]]} {
-        set tap strip
-      }
-    }
-    dict lappend registers $tap [$inst getName]/CLK
-  }
-  set insertion [dict create]
-  dict for {tap pin} $htree_tap_pins {
-    foreach corner {ss ff} {
-      if {[dict exists $registers $tap]} {
-        set clock [htree_clock $tap]
-        set values [lmap register [dict get $registers $tap] {htree_arrival $register $corner $clock}]
-        dict set insertion $tap $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values] - [htree_arrival $pin $corner $clock]}]
-      } else {
-        dict set insertion $tap $corner [dict get $insertions mtr_[string trimright $tap 0123] $corner]
-      }
-    }
-  }
-  set totals [htree_totals $insertion ss]
-  set target [dict get $totals top]
-  set stage_ps 18.0
-  set changes 0
-  dict for {tap total} $totals {
-    set early [expr {int(floor(($target - $total) / $stage_ps + 0.4))}]
-    set late [expr {int(floor(($total - $target) / $stage_ps + 0.4))}]
-    set done 0
-    for {set stage 0} {$stage < $early} {incr stage} {
-      htree_add_stage $tap
-      incr done
-    }
-    for {set stage 0} {$stage < $late} {incr stage} {
-      if {[htree_remove_stage $tap]} {
-        incr done -1
-      }
-    }
-    if {$done} {
-      puts [format "H-tree: the %s tap at %.1f ps against the top's %.1f ps at SS, %+d delay stages" $tap $total $target $done]
-    }
-    incr changes [expr {abs($done)}]
-  }
-  return $changes
 }

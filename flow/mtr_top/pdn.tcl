@@ -36,6 +36,100 @@ add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 
+# Keep cells out from under each pair of M5 straps in the top's rows. The grid
+# drops a stack from M2 to M5 at every rail that a strap crosses, so under a pair
+# M3 and M4 are cut at every row, and a pin there reaches M3 only between the
+# stacks. The final ECO's route at commit 8eeb45e left 6 markers under such pairs
+# in the spine (4 shorts, at x 185 and 196 um), and every repair of them failed
+# on pins under the same columns (run record top-rebuild-repair). The keep-outs
+# are hard placement blockages over the pair, widened to whole sites, and hold
+# for every later legalization; the fill stage takes them out.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strap_boxes {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5"} continue
+      if {[$sbox getDY] <= [$sbox getDX]} continue
+      lappend strap_boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    }
+  }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set pair_gap [expr {round(($m5_spacing + 0.001) * $dbu)}]
+set keepouts {}
+foreach box [lsort -integer -index 0 $strap_boxes] {
+  lassign $box x0 y0 x1 y1
+  set joined 0
+  for {set index 0} {$index < [llength $keepouts]} {incr index} {
+    lassign [lindex $keepouts $index] k0 l0 k1 l1
+    if {$x0 >= $k1 && $x0 - $k1 <= $pair_gap && $y0 < $l1 && $l0 < $y1} {
+      lset keepouts $index [list $k0 [expr {min($l0, $y0)}] $x1 [expr {max($l1, $y1)}]]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend keepouts $box
+  }
+}
+# One blockage a row, split round the fixed cells there (taps and row ends),
+# since the placement check counts a fixed cell under a blockage as out of its row
+set fixed [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set keepout_area 0.0
+set blockages 0
+foreach box $keepouts {
+  lassign $box x0 y0 x1 y1
+  set x0 [expr {($x0 / $site_width) * $site_width}]
+  set x1 [expr {(($x1 + $site_width - 1) / $site_width) * $site_width}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $y0 || [$row_box yMax] > $y1} continue
+    set pieces [list [list [expr {max($x0, [$row_box xMin])}] [expr {min($x1, [$row_box xMax])}]]]
+    if {[dict exists $fixed [$row_box yMin]]} {
+      foreach cell [dict get $fixed [$row_box yMin]] {
+        lassign $cell c0 c1
+        set cut {}
+        foreach piece $pieces {
+          lassign $piece p0 p1
+          if {$c1 <= $p0 || $c0 >= $p1} {
+            lappend cut $piece
+            continue
+          }
+          if {$c0 > $p0} {
+            lappend cut [list $p0 $c0]
+          }
+          if {$c1 < $p1} {
+            lappend cut [list $c1 $p1]
+          }
+        }
+        set pieces $cut
+      }
+    }
+    foreach piece $pieces {
+      lassign $piece p0 p1
+      if {$p1 <= $p0} continue
+      odb::dbBlockage_create $block $p0 [$row_box yMin] $p1 [$row_box yMax]
+      set keepout_area [expr {$keepout_area + ($p1 - $p0) * double([$row_box dy]) / ($dbu * $dbu)}]
+      incr blockages
+    }
+  }
+}
+if {![llength $keepouts]} {
+  flow_fail "no M5 strap pairs found for the placement keep-outs"
+}
+if {!$blockages} {
+  flow_fail "no row under the M5 strap pairs for the placement keep-outs"
+}
+puts [format "Grid: %d M5 straps in %d pairs, %d placement keep-outs in the rows under them, %.1f um2" \
+  [llength $strap_boxes] [llength $keepouts] $blockages $keepout_area]
+
 # Check every supply pin and both rails
 flow_check_supplies
 foreach net {VDD VSS} {
