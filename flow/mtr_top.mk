@@ -212,7 +212,9 @@ $(TOP_BUILD)/11_final_eco_full.odb: $(TOP_BUILD)/11_final_eco_full.stamp
 	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/final_eco.tcl)
 	@cat $(@D)/reports/11_final_eco_full.rpt
 
-# Then the markers of its route, and setup and slew on its wires
+# Then the markers of its route, setup and slew on its wires, and the last paths:
+# hold at SS and long wires on setup paths under 0 ps, with the whole design routed
+# again after such edits
 $(TOP_BUILD)/11_final_eco.stamp: $(TOP_BUILD)/11_final_eco_full.odb top-always
 	@$(call top_stamp,$< $(@D)/reports/final_eco/eco_drc.rpt $(TOP_BUILD)/11_eco.odb $(TOP_SDC) $(TOP_FLOW)/final_eco_routed.tcl $(TOP_FLOW)/final_eco_lib.tcl flow/common/repair.tcl $(TOP_COMMON) $(TOP_VIEWS))
 
