@@ -1811,10 +1811,11 @@ sizes each tap buffer and adds delay stages ahead of it until branch plus
 insertion behind the tap is equal at every tap, first against the partitions'
 measured insertion and the planned local trees, then again against the local
 trees as built. Before that second trim the delay stages and tap cells of the
-first are taken out, since they were set against planned insertions. After the
-first global route the taps are trimmed once more on the route's parasitics,
-against the top's own tap, since the route slows the west branch and the spine's
-local trees more than the east branch (run record top-clock-gate-clones).
+first are taken out, since they were set against planned insertions. The taps
+are not trimmed again on the global route's parasitics: that route reads the
+west branch about 80 ps slower than the routed design's extraction does, and a
+trim on it left the strip's registers 115 ps ahead of the top's (run record
+top-strip-keepouts).
 
 The top's local trees are built by the tool's tree builder from the top's local
 root, the strip's and the AXI tap's. A clock gate whose registers spread over
@@ -1929,7 +1930,15 @@ crossed by at least one strap of each net. The partition's rows keep one row
 free at the south and north edges, because a rail on the outline loses its vias
 to the straps (run record meter-pdn-edge-rail).
 
-The top has the same rails and M5 straps in its own rows. Above them, 1.6 um
+The top has the same rails and M5 straps in its own rows. The grid drops a
+stack from M2 to M5 at every rail that a strap crosses, which cuts M3 and M4
+under each strap pair at every row, so the top keeps its cells out from under
+the pairs: the power grid stage puts a hard placement blockage, widened to whole
+sites, in every row under each pair (58 pairs, 505.5 um2 or 6.7% of the top's
+rows), and the fill stage takes the blockages out before it fills. Without them
+the routed top kept its last router markers and pins without access points
+under those pairs in the spine (run records top-rebuild-repair and
+top-strip-keepouts). Above the rails and M5 straps, 1.6 um
 M8 straps run one VDD and one VSS every 10.8 um, placed so that both nets run
 over the spine, and 1.96 um M9 straps run one of each net every 6 um. Via stacks join the M8 straps to the top's M5
 straps and to every partition's M5 straps, and the M9 straps are the top's

@@ -453,6 +453,51 @@ area with utilization over the rows left after macros and halos.
      - 0
      - 6 markers
      - 4,432.0 um2, 58.4%
+   * - top-strip-keepouts (commit 677777f), global route
+     - mtr_top
+     - global route
+     - -14.8
+     - -21.5
+     - +22.3 / +9.7
+     - 0
+     - not routed
+     - not read
+   * - top-strip-keepouts, routed, before repair
+     - mtr_top
+     - detailed route
+     - -121.5
+     - -4,893.5
+     - -99.7 / -68.1
+     - 0
+     - 0 markers
+     - not read
+   * - top-strip-keepouts, round 1 routed, before round 2
+     - mtr_top
+     - repair after routing, round 1
+     - -29.8
+     - -626.1
+     - -49.6 / -68.5
+     - 0
+     - 0 markers
+     - not read
+   * - top-strip-keepouts, final ECO of commit 677777f (sign-off run)
+     - mtr_top
+     - final ECO, GDS, sign-off (SIGNOFF FAIL: slack, and four pending rows that no longer failed; ir open)
+     - -14.7
+     - -14.7
+     - -7.7 / -0.2
+     - 0
+     - 0 markers
+     - not read
+   * - top-strip-keepouts, final ECO with the last repair on the routed wires (commit 551a7eb, sign-off run)
+     - mtr_top
+     - final ECO, GDS, sign-off (SIGNOFF OPEN: ir)
+     - +8.5
+     - 0
+     - +24.5 / +0.9
+     - 0
+     - 0 markers
+     - 4,324.9 um2, 57.0%
 
 Hold in the placement rows is before any hold repair, where the partitions'
 misses come from their -40 ps minimum input delay with ideal clocks. Rows from
@@ -554,3 +599,9 @@ Records
   left 6 markers beside the grid's stacks that four repairs did not clear,
   setup +13.1 ps and hold +5.5 ps in both modes, the port registers' skew
   113.8 ps after the tap trim, and the route repair stage out of the chain.
+- top-strip-keepouts: the top placed again with hard placement blockages under
+  the grid's M5 strap pairs and without the second tap trim on the global
+  route; every route ended without a marker in about half the time; the final
+  ECO's second stage repairs hold and long wires on its own wires; SIGNOFF OPEN
+  with only the IR drop open; flat timing fails at SS by 22.5 ps and on the
+  meters' reset input budget.

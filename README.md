@@ -9,7 +9,7 @@ timed at SS) as a top, one lookup partition and four placements of a meter
 partition, with 27 SRAMs. An AXI4-Lite port on the divided clock loads the
 tables and reads meter state.
 
-![Routed top level: the lookup partition at the west, four meter partitions and the spine between them](runs/mtr_top-routed.png)
+![Routed top level: the lookup partition at the west, four meter partitions and the spine between them](runs/top-strip-keepouts-routed.png)
 
 The routed top, with the partitions drawn as grey blocks: the west strip at the
 left edge, the lookup partition, the west channel with the operation registers
@@ -52,24 +52,27 @@ needs (run record short-core-reset). The second part of the testbench's
 every level instead of holding it at 1 (run record shift-scan-enable).
 
 Both partitions were rebuilt at commit badc18a from an empty build folder and
-give SIGNOFF PASS. The top was built on them at commit 8eeb45e and finished with
-the final ECO of commit ab90d56 (run record top-rebuild-repair). It gives
-SIGNOFF FAIL: setup (+13.1 ps at SS) and hold (+5.5 ps at FF) are met in both
-modes, with `scan_en`'s loads and the SI paths timed in shift mode, and flat
-timing passes at SS and FF; but the final ECO's route of the whole design left
-6 markers beside the grid's stacks in the spine (4 shorts), which fail routing,
-DRC and LVS, and the registers on the top's port paths spread 113.8 ps at SS
-(at most 47 ps). Four repairs of the markers on the routed database did not
-converge. The port skew and the clock skew across the levels (224.0 ps at SS)
-come from the trim of the taps on the first global route, which took 6 delay
-stages out of the west strip's tap. The static IR drop is that of the build of
-record. Each miss stands in `signoff/pending` with its figure and cause.
+give SIGNOFF PASS. The top was placed again on them at commit 677777f, with
+its cells kept out from under the grid's M5 strap pairs and the H-tree's taps
+no longer trimmed a second time on the global route, and finished with the
+final ECO of commit 551a7eb (run record top-strip-keepouts). It gives SIGNOFF
+OPEN with only the static IR drop open (5.71% on VDD and 6.80% on VSS at
+`u_lookup`, at most 2%): routing, DRC and LVS are clean, setup (+8.5 ps at SS)
+and hold (+0.9 ps at FF) are met in both modes, with `scan_en`'s loads and the
+SI paths timed in shift mode, and the port registers spread 33.4 ps at SS (at
+most 47 ps). Flat timing passes at FF and fails at SS on 5 items: the path from
+`u_lookup` to `scan_out[0]` misses by 22.5 ps against the mean clock of all
+levels' registers, and the four meters' `rst_n` arrive 7.4 to 17.9 ps later
+than their input budget. The clock's skew across the levels (177.2 ps at SS)
+and the H-tree layer check (`clk_root` with 104.1 um off M6 and M7) miss the
+project's own checks. Each miss stands in `signoff/pending` with its figure and
+cause.
 
 The figures below for the top are those of this build. The build of record
 before it, the top of commit 621743d (run record top-final-eco), on the RTL
 before the core reset change and with the shift constraints that held
-`scan_en` at 1, signed off OPEN with only the IR drop open; its figures are
-named as such where they are still the best.
+`scan_en` at 1, also signed off OPEN with only the IR drop open; a figure of it
+is named as such where it is still the best.
 
 The hand-off views are built with `make handoff HANDOFF_DRAFT=1`, which marks
 the top DRAFT in the manifest; they have not been built from this build.
@@ -78,7 +81,7 @@ the top DRAFT in the manifest; they have not been built from this build.
 |---|---|---|
 | `mtr_meter` | 139.5 x 67.5 | 60.1% routed |
 | `mtr_lookup` | 97.5 x 149.04 | 26.0% routed (bounded by its 11 macros) |
-| `mtr_top` | 399.6 x 152.28 (60,851 um2, goal at most 61,000) | 58.4% of the top's rows |
+| `mtr_top` | 399.6 x 152.28 (60,851 um2, goal at most 61,000) | 57.0% of the top's rows |
 
 Utilization is `make targets`' figure: standard-cell area over the level's rows.
 
@@ -86,8 +89,8 @@ Utilization is `make targets`' figure: standard-cell area over the level's rows.
 
 The partitions' figures come from their rebuild at commit badc18a, signed off
 with `signoff run` (run record shift-scan-enable). The top's figures and those
-across the levels come from the top built at commit 8eeb45e with the final ECO
-of commit ab90d56 (run record top-rebuild-repair), signed off with `signoff run`
+across the levels come from the top built at commit 677777f with the final ECO
+of commit 551a7eb (run record top-strip-keepouts), signed off with `signoff run`
 and checked with `make flat-timing`, `make clock-insertion` and the other
 scripts named in the table; a figure marked "build of record" is that of the
 top of commit 621743d (run record top-final-eco). Neither was one `make signoff` command. The SRAMs have a
@@ -97,26 +100,26 @@ typical view only, so every slack that touches them is an estimate.
 |---|---|---|---|
 | Throughput, random meters, a fifth on eight hot meters | at least 0.9 per cycle | 0.999 | bench `test=workload`, sign-off runs at badc18a and of the top |
 | Latency, acceptance to `verdict_valid`, idle block | at most 30 cycles | 25 | bench `test=workload`, sign-off runs at badc18a and of the top |
-| Sign-off verdict | SIGNOFF PASS | meter PASS, lookup PASS; top FAIL (routing, drc, lvs and clocks failed, ir open; 24 checks passed) | sign-off runs |
-| Setup, routed, worst mode and corner | 0 ps | meter +10.3, lookup +56.5, top +13.1 ps (SS) | sign-off runs |
-| Hold, routed | 0 ps | meter +9.7, lookup +8.7 ps; top +7.1 (SS), +9.2 (TT), +5.5 ps (FF) | sign-off runs |
-| Hold and setup in shift mode on `scan_en`'s loads and SI paths | 0 ps | hold on SE / SI at SS: meter +105.7 / +24.8, lookup +93.2 / +22.5, top +73.3 / +20.5 ps; top at FF +42.8 / +7.8 ps; setup above 3,300 ps at every level | sign-off runs, `timing/shift` |
+| Sign-off verdict | SIGNOFF PASS | meter PASS, lookup PASS; top OPEN (ir open; 28 checks passed) | sign-off runs |
+| Setup, routed, worst mode and corner | 0 ps | meter +10.3, lookup +56.5, top +8.5 ps (SS, into `scan_out[0]`) | sign-off runs |
+| Hold, routed | 0 ps | meter +9.7, lookup +8.7 ps; top +24.5 (SS), +11.0 (TT), +0.9 ps (FF) | sign-off runs |
+| Hold and setup in shift mode on `scan_en`'s loads and SI paths | 0 ps | hold on SE / SI at SS: meter +105.7 / +24.8, lookup +93.2 / +22.5, top +28.1 / +24.5 ps; top at FF +16.5 / +0.9 ps; setup above 3,290 ps at every level | sign-off runs, `timing/shift` |
 | Slew | 320 ps | every level passes | sign-off runs |
-| Port skew in a partition | at most 47 ps | meter 15.1, lookup 35.9 ps; the top's port registers 113.8 ps at SS (74.7 TT, 56.9 FF) in its clocks check | sign-off runs |
-| DRC, LVS, routing | clean | clean at both partitions; the top fails on 6 router markers (4 shorts) beside the grid's stacks in the spine; the build of record was clean | sign-off runs |
-| Static IR drop | 1% per partition, 2% top | meter 0.54%, lookup 0.86%; top VDD 5.71%, VSS 6.81% | sign-off runs |
+| Port skew in a partition | at most 47 ps | meter 15.1, lookup 35.9 ps; the top's port registers 33.4 ps at SS (23.9 TT, 19.0 FF) in its clocks check | sign-off runs |
+| DRC, LVS, routing | clean | clean at every level | sign-off runs |
+| Static IR drop | 1% per partition, 2% top | meter 0.54%, lookup 0.86%; top VDD 5.71%, VSS 6.80% | sign-off runs |
 | Outline of the top | at most 61,000 um2 | 60,851 um2 | sign-off run |
 | Cells at synthesis | meter 20,000 (ceiling 40,000), lookup 19,000 (38,000), top 13,000 (26,000) | meter 20,151, lookup 6,607, top 18,443 | sign-off runs |
 | Partition utilization | start at 54% | meter 60.1%, lookup 26.0% routed | `make targets` |
 | Plain channels between partitions | at most 12 um | 11.904 um west, 5.130 um central | `make targets LEVEL=mtr_top` |
-| SLVT share of cells | at most 35% | meter 16.1%, lookup 11.2%, top 12.1% | `make targets` |
-| Hold cells, share of cell area | under 10% | meter 6.34%, lookup 9.37%, top 4.75% | `make targets` |
+| SLVT share of cells | at most 35% | meter 16.1%, lookup 11.2%, top 12.6% | `make targets` |
+| Hold cells, share of cell area | under 10% | meter 6.34%, lookup 9.37%, top 3.82% | `make targets` |
 | Mutants caught | 85% at the partition | meter 100% of the draw (control 95%), lookup 90% of the draw (control 100%); top 96.7% (29 of 30), control 95%; the top's survivors are `u_reset.core_ready_visible` inverted, which no zero-delay simulation can see, and a control mutant proven equivalent (design review, Gaps in the checks) | sign-off runs, `make signoff-function` |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both partitions and at the top | sign-off runs |
-| Insertion delay | at most 595 ps, 714 ps through the divider | `clk` 575.2 ps at a meter's SRAM, `axi_clk` 595.8 ps at SS | `make clock-insertion` |
-| Skew across both levels | at most 100 ps | `clk` 224.0 ps at SS, 151.0 ps at FF (5% OCV included; hold into the divider +42.0 and +18.1 ps); `axi_clk` 99.0 and 56.4 ps | `make clock-insertion` |
-| Flat timing, 5% OCV | closed | passes at SS and FF: every boundary path and partition port budget (worst boundary hold +5.3 ps at FF, `u_lookup/lk_out_rdata[104]`) | `make flat-timing` |
-| H-tree on M6 and M7 | no trunk off them | the check stops: its net list predates the trim of the taps on the global route; `clk_root` 52.1 um on M2 to M5 (5.0 allowed) in the build of record | `make top-htree-layers` |
+| Insertion delay | at most 595 ps, 714 ps through the divider | `clk` 546.6 ps at a lookup SRAM, `axi_clk` 493.1 ps at SS | `make clock-insertion` |
+| Skew across both levels | at most 100 ps | `clk` 177.2 ps at SS, 128.7 ps at FF (5% OCV included; hold into the divider +38.8 and +17.0 ps); `axi_clk` 93.6 and 57.1 ps | `make clock-insertion` |
+| Flat timing, 5% OCV | closed | passes at FF (worst boundary hold +7.2 ps, `u_meter3/mt_rsp_data[61]`); fails at SS on 5 items: `u_lookup` to `scan_out[0]` setup -22.5 ps against the mean clock of all levels' registers, and the four meters' `rst_n` 307.4 to 317.9 ps after their mean clock (at most 300) | `make flat-timing` |
+| H-tree on M6 and M7 | no trunk off them | 1 of 37 nets off them: `clk_root` 104.1 um on M2 to M5 (5.0 allowed; 52.1 um in the build of record) | `make top-htree-layers` |
 | Scan shift through every chain | every chain returns its pattern | all 12 chains of the stitched top at commit 51ea6ee with both partitions in place, and both partitions alone (16 passed, 0 failed) | `make scan-shift` |
 | Four-state reset simulation | no control output unknown | passes on the current RTL | `make reset-sim` |
 
@@ -133,7 +136,8 @@ typical view only, so every slack that touches them is an estimate.
 | `mtr_top` routed, repaired in the flow before the final ECO, as streamed | runs/top-eco-guides-routed.png (run record top-eco-guides) |
 | `mtr_top` routed after an earlier repair, not kept | runs/top-eco-route-routed.png (run record top-eco-route) |
 | `mtr_top` routed after the final ECO, build of record, as streamed | runs/top-final-eco-routed.png (run record top-final-eco) |
-| `mtr_top` routed after the final ECO on the current RTL (the flow's result), as streamed | runs/top-rebuild-routed.png (run record top-rebuild-repair) |
+| `mtr_top` routed after the final ECO on the current RTL and flow (the flow's result), as streamed | runs/top-strip-keepouts-routed.png (run record top-strip-keepouts) |
+| `mtr_top` routed after the final ECO on the current RTL, before the keep-outs under the grid's strap pairs, as streamed | runs/top-rebuild-routed.png (run record top-rebuild-repair) |
 | `mtr_top` after the final ECO of run record top-final-eco-blockages, not kept, as streamed | runs/top-final-eco-blockages-routed.png |
 
 ## Repository
@@ -173,7 +177,7 @@ it.
 | `make top-final` | the top to GDS, with the partitions' layouts merged and each copy's box checked |
 | `make top-eco` | the top's repair after routing in two rounds: edit sessions at SS, TT and FF, then the whole design routed again in detail on the routing stage's guides |
 | `make top-fix` | the signal nets named by the last routing markers of the repaired top, routed again; outside the chain since the final ECO reads the repair's database, and last run in the build of record (commit 621743d) |
-| `make top-final-eco` | the final ECO on the repaired top: the grid's stacks with split cuts, slow drivers and the far loads of slow nets, late partition inputs, SLVT and repeaters on failing setup paths, and the whole design routed again on its guides; the fill stage reads its database |
+| `make top-final-eco` | the final ECO on the repaired top: the grid's stacks with split cuts, slow drivers and the far loads of slow nets, late partition inputs, SLVT and repeaters on failing setup paths, and the whole design routed again on its guides; then, on its own wires, hold at SS and repeaters on the long wires of setup paths under 0 ps, with the whole design routed again after such edits; the fill stage reads its database |
 | `make scan-in-proof` | proves on the routed netlists that every `scan_in` reaches only SI pins, which the functional constraints' exception needs |
 | `make mutant-proof` | proves the window entry's surviving reset mutant equivalent (`make mutant-proof-fail` shows it failing where it must) |
 | `make signoff` | every level rebuilt and signed off, and the project's scripts, with one summary |
