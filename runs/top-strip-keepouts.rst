@@ -277,12 +277,22 @@ H-tree net keeps to M6 and M7 within its pin allowance.
 (2,037 cells), SLVT 12.6% of the cells, utilization 57.0% of the top's rows,
 channels 11.904 and 5.130 um.
 
+``make handoff HANDOFF_DRAFT=1`` built the hand-off views from this build: 40
+files, the top marked DRAFT for its OPEN verdict, and the flat netlist linked in
+OpenSTA with five partition instances and 126,542 leaf cells (HANDOFF CHECK
+PASS).
+
 Not run
 -------
 
-The hand-off views were not built from this build. The flat misses at SS were
-not repaired: an input budget pass on the routed wires in the final ECO's
-second stage, like its first stage's, and a faster path from ``u_lookup`` to
-``scan_out[0]`` would each need that stage, the fill and sign-off again (about
-an hour). The stage's repeater and hold buffer were judged on the sign-off
-run alone, not on a trial route.
+The flat misses at SS were not repaired. Read on the routed top at SS, the
+meters' ``rst_n`` come from ``u_reset.lookup_rst_n_reg`` through a hold cell
+(82.0 ps) and ``final_eco_split_12``, a BUFx12f in the west channel at x 108.3,
+y 130.9 um, whose one net reaches all four meters (47.6 ps of wire, 143.6 ps of
+slew at ``u_meter3/rst_n``); the top's own setup there is +284.5 ps, so neither
+the repeater step for setup paths nor the first stage's input budget step,
+which ran before its route, sees it. An input budget pass on the routed wires,
+and a faster path from ``u_lookup`` to ``scan_out[0]``, would each need the
+second stage, the fill and sign-off again (about an hour). The second stage's
+repeater and hold cell were judged on the sign-off run alone, not on a trial
+route.

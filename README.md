@@ -75,7 +75,9 @@ before the core reset change and with the shift constraints that held
 is named as such where it is still the best.
 
 The hand-off views are built with `make handoff HANDOFF_DRAFT=1`, which marks
-the top DRAFT in the manifest; they have not been built from this build.
+the top DRAFT in the manifest, since its verdict is OPEN. They were built from
+this build: 40 files, and the flat netlist links in OpenSTA with the five
+partition instances and 126,542 leaf cells (HANDOFF CHECK PASS).
 
 | level | outline (um) | standard-cell utilization |
 |---|---|---|
