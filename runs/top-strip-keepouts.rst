@@ -291,7 +291,11 @@ meters' ``rst_n`` come from ``u_reset.lookup_rst_n_reg`` through a hold cell
 y 130.9 um, whose one net reaches all four meters (47.6 ps of wire, 143.6 ps of
 slew at ``u_meter3/rst_n``); the top's own setup there is +284.5 ps, so neither
 the repeater step for setup paths nor the first stage's input budget step,
-which ran before its route, sees it. An input budget pass on the routed wires,
+which ran before its route, sees it. The hold cell serves one load: the scan
+hop into ``u_op.op_slot_count_31__reg/SI`` (hold +16.1 ps at FF with it),
+which ``rebuffer4338`` after it drives beside ``u_reset.g27``, the inverter
+towards the partitions' resets; hold repair put it at the register's output,
+ahead of that split (read on the routed top at FF). An input budget pass on the routed wires,
 and a faster path from ``u_lookup`` to ``scan_out[0]``, would each need the
 second stage, the fill and sign-off again (about an hour). The second stage's
 repeater and hold cell were judged on the sign-off run alone, not on a trial
