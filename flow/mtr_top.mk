@@ -212,11 +212,13 @@ $(TOP_BUILD)/11_final_eco_full.odb: $(TOP_BUILD)/11_final_eco_full.stamp
 	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/final_eco.tcl)
 	@cat $(@D)/reports/11_final_eco_full.rpt
 
-# Then the markers of its route, setup and slew on its wires, and the last paths:
-# hold at SS and long wires on setup paths under 0 ps, with the whole design routed
-# again after such edits
+# Then setup and slew on its wires, and the last paths: delay stages at the
+# partitions' taps for the output ports' budgets, loads moved ahead of hold cells
+# that they do not need, hold at SS, the late partition inputs, and long wires on
+# setup paths under 0 ps, with the whole design routed again after such edits and
+# the H-tree's root net on guides of its own
 $(TOP_BUILD)/11_final_eco.stamp: $(TOP_BUILD)/11_final_eco_full.odb top-always
-	@$(call top_stamp,$< $(@D)/reports/final_eco/eco_drc.rpt $(TOP_BUILD)/11_eco.odb $(TOP_SDC) $(TOP_FLOW)/final_eco_routed.tcl $(TOP_FLOW)/final_eco_lib.tcl flow/common/repair.tcl $(TOP_COMMON) $(TOP_VIEWS))
+	@$(call top_stamp,$< $(@D)/reports/final_eco/eco_drc.rpt $(TOP_BUILD)/11_eco.odb $(TOP_BUILD)/htree_nets.txt $(TOP_SDC) $(TOP_FLOW)/final_eco_routed.tcl $(TOP_FLOW)/final_eco_lib.tcl $(TOP_FLOW)/htree_lib.tcl flow/common/repair.tcl $(TOP_COMMON) $(TOP_VIEWS))
 
 $(TOP_BUILD)/11_final_eco.odb: $(TOP_BUILD)/11_final_eco.stamp
 	$(call top_run,openroad -no_init -exit $(TOP_FLOW)/final_eco_routed.tcl)
@@ -237,7 +239,7 @@ top-finish: $(TOP_BUILD)/12_final.odb
 # Routed H-tree's wire on each layer
 .PHONY: top-htree-layers
 top-htree-layers: $(TOP_BUILD)/12_final.odb
-	python3 scripts/htree_layers.py $(TOP_BUILD)/htree_nets.txt $(TOP_BUILD)/12_final.def $(TOP_BUILD)/reports/htree_layers.rpt
+	python3 scripts/htree_layers.py $(TOP_BUILD)/htree_nets_final.txt $(TOP_BUILD)/12_final.def $(TOP_BUILD)/reports/htree_layers.rpt
 
 # GDS with the partitions' own layouts
 TOP_GDS_INPUTS = $(TOP_BUILD)/12_final.odb build/mtr_meter/stamps/gds build/mtr_lookup/stamps/gds flow/common/gds.py

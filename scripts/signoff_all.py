@@ -70,7 +70,7 @@ for level in LEVELS:
     STEPS.append(Step(f"targets-{level}", "script", ["make", "targets", f"LEVEL={level}", f"DB={database}"],
                       HOUR, [f"build-{level}"], [database]))
 STEPS.append(Step("htree-layers", "script", ["make", "top-htree-layers"], HOUR, after=["build-mtr_top"],
-                  reads=["build/mtr_top/htree_nets.txt", "build/mtr_top/12_final.def"]))
+                  reads=["build/mtr_top/htree_nets_final.txt", "build/mtr_top/12_final.def"]))
 
 # Checks without a target of their own
 NOT_RUN = [
