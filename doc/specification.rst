@@ -1815,7 +1815,18 @@ first are taken out, since they were set against planned insertions. The taps
 are not trimmed again on the global route's parasitics: that route reads the
 west branch about 80 ps slower than the routed design's extraction does, and a
 trim on it left the strip's registers 115 ps ahead of the top's (run record
-top-strip-keepouts).
+top-strip-keepouts). They are trimmed once more on the routed top's own wires,
+in the final ECO's second stage. That stage puts the root net ``clk_root`` on
+guides of its own, an M6 trunk over ``u_meter0`` and ``u_meter2`` with M7 columns
+down to its cells, since the spine's M6 tracks are full and its first global
+route had put it on M2 to M5 there. The top's taps on a branch that this makes
+earlier than the top's own tap, by more than half a delay stage, take delay
+stages for the difference (the west strip's tap, one stage). The meters' taps
+then take delay stages while the output ports' budgets, counted from the mean
+clock arrival of every level's registers, miss 35 ps: the meters hold 62% of
+the registers, and the top's local trees read slower once routed than on the
+placement estimates that the clock tree stage balanced them on (four stages
+at each meter tap, run record top-final-wires).
 
 The top's local trees are built by the tool's tree builder from the top's local
 root, the strip's and the AXI tap's. A clock gate whose registers spread over

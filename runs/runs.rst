@@ -498,6 +498,33 @@ area with utilization over the rows left after macros and halos.
      - 0
      - 0 markers
      - 4,324.9 um2, 57.0%
+   * - top-final-wires, run 2: clk_root and the repeater net on guides of their own
+     - mtr_top
+     - final ECO second stage, GDS, sign-off (SIGNOFF FAIL: slack, clocks; ir open)
+     - +18.3
+     - 0
+     - +24.1 / -5.3
+     - 0
+     - 0 markers
+     - not read
+   * - top-final-wires, run 3: one delay stage at the strip's tap
+     - mtr_top
+     - final ECO second stage, GDS, sign-off (SIGNOFF OPEN: ir), flat timing FAIL at SS
+     - +14.5
+     - 0
+     - +24.1 / +0.6
+     - 0
+     - 0 markers
+     - not read
+   * - top-final-wires, run 4: launching registers of late inputs sized (commit ffece77, sign-off run)
+     - mtr_top
+     - final ECO second stage, GDS, sign-off (SIGNOFF OPEN: ir), flat timing PASS
+     - +15.4
+     - 0
+     - +24.0 / +0.8
+     - 0
+     - 0 markers
+     - 4,326.3 um2, 57.0%
 
 Hold in the placement rows is before any hold repair, where the partitions'
 misses come from their -40 ps minimum input delay with ideal clocks. Rows from
@@ -605,3 +632,8 @@ Records
   ECO's second stage repairs hold and long wires on its own wires; SIGNOFF OPEN
   with only the IR drop open; flat timing fails at SS by 22.5 ps and on the
   meters' reset input budget.
+- top-final-wires: the final ECO's second stage puts clk_root on M6 and M7,
+  trims the strip's and the meters' taps, moves a load ahead of a hold cell and
+  sizes the late lookup inputs' launching registers on its own wires; SIGNOFF
+  OPEN with only the IR drop open; flat timing passes at SS and FF; the H-tree
+  keeps to M6 and M7; the clock's skew across the levels grows to 190.4 ps.

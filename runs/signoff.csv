@@ -32,15 +32,15 @@ mtr_meter,wire_length_um,163676
 mtr_top,bench_cycles,15505
 mtr_top,bench_latency_cycles,25
 mtr_top,bench_throughput,0.999
-mtr_top,cell_area_um2,4221.2
+mtr_top,cell_area_um2,4222.53
 mtr_top,core_area_um2,60851.1
 mtr_top,die_area_um2,60851.1
 mtr_top,excepted_endpoints,12
 mtr_top,exceptions,2
-mtr_top,hold_slack_ns,0.000929
+mtr_top,hold_slack_ns,0.000826
 mtr_top,period_ns,0.941
-mtr_top,power_mw,159.771
-mtr_top,setup_slack_ns,0.008535
+mtr_top,power_mw,159.791
+mtr_top,setup_slack_ns,0.015401
 mtr_top,synth_cells,18443
 mtr_top,timed_endpoints,33719
-mtr_top,wire_length_um,279929
+mtr_top,wire_length_um,279919

@@ -9,7 +9,7 @@ timed at SS) as a top, one lookup partition and four placements of a meter
 partition, with 27 SRAMs. An AXI4-Lite port on the divided clock loads the
 tables and reads meter state.
 
-![Routed top level: the lookup partition at the west, four meter partitions and the spine between them](runs/top-strip-keepouts-routed.png)
+![Routed top level: the lookup partition at the west, four meter partitions and the spine between them](runs/top-final-wires-routed.png)
 
 The routed top, with the partitions drawn as grey blocks: the west strip at the
 left edge, the lookup partition, the west channel with the operation registers
@@ -39,7 +39,11 @@ them: delay cells at FF on the partitions' launch paths, balance stages taken ou
 ahead of the latest clock gates and `clk_root`'s guides moved to M6 and M7 at
 commit fd644b0 (run record top-final-eco-hold), and the same edits with the grid
 stacks' M6 blocked for the route at commit 45aece3 (run record
-top-final-eco-blockages).
+top-final-eco-blockages). The final ECO's marker-spot step, which stood in
+`flow/mtr_top/final_eco_routed.tcl` up to commit 551a7eb (switched off from
+commit ab90d56), is kept outside the build in
+`flow/mtr_top/final_eco_marker_spots.tcl`, and runs only inside that script at
+those commits.
 
 ## Status
 
@@ -55,17 +59,16 @@ Both partitions were rebuilt at commit badc18a from an empty build folder and
 give SIGNOFF PASS. The top was placed again on them at commit 677777f, with
 its cells kept out from under the grid's M5 strap pairs and the H-tree's taps
 no longer trimmed a second time on the global route, and finished with the
-final ECO of commit 551a7eb (run record top-strip-keepouts). It gives SIGNOFF
-OPEN with only the static IR drop open (5.71% on VDD and 6.80% on VSS at
-`u_lookup`, at most 2%): routing, DRC and LVS are clean, setup (+8.5 ps at SS)
-and hold (+0.9 ps at FF) are met in both modes, with `scan_en`'s loads and the
-SI paths timed in shift mode, and the port registers spread 33.4 ps at SS (at
-most 47 ps). Flat timing passes at FF and fails at SS on 5 items: the path from
-`u_lookup` to `scan_out[0]` misses by 22.5 ps against the mean clock of all
-levels' registers, and the four meters' `rst_n` arrive 7.4 to 17.9 ps later
-than their input budget. The clock's skew across the levels (177.2 ps at SS)
-and the H-tree layer check (`clk_root` with 104.1 um off M6 and M7) miss the
-project's own checks. Each miss stands in `signoff/pending` with its figure and
+final ECO of commit ffece77 (run record top-final-wires), whose second stage
+puts `clk_root` on M6 and M7, trims the taps and repairs the late partition
+inputs on its own wires. It gives SIGNOFF OPEN with only the static IR drop
+open (5.71% on VDD and 6.80% on VSS at `u_lookup`, at most 2%): routing, DRC
+and LVS are clean, setup (+15.4 ps at SS) and hold (+0.8 ps at FF) are met in
+both modes, with `scan_en`'s loads and the SI paths timed in shift mode, and
+the port registers spread 36.6 ps (at most 47 ps). Flat timing passes at SS
+and FF, the H-tree keeps to M6 and M7, and the scan chains of the final top
+shift their patterns. The clock's skew across the levels (190.4 ps at SS) misses the
+project's own check. Each miss stands in `signoff/pending` with its figure and
 cause.
 
 The figures below for the top are those of this build. The build of record
@@ -77,7 +80,7 @@ is named as such where it is still the best.
 The hand-off views are built with `make handoff HANDOFF_DRAFT=1`, which marks
 the top DRAFT in the manifest, since its verdict is OPEN. They were built from
 this build: 40 files, and the flat netlist links in OpenSTA with the five
-partition instances and 126,542 leaf cells (HANDOFF CHECK PASS).
+partition instances and 126,558 leaf cells (HANDOFF CHECK PASS).
 
 | level | outline (um) | standard-cell utilization |
 |---|---|---|
@@ -92,7 +95,7 @@ Utilization is `make targets`' figure: standard-cell area over the level's rows.
 The partitions' figures come from their rebuild at commit badc18a, signed off
 with `signoff run` (run record shift-scan-enable). The top's figures and those
 across the levels come from the top built at commit 677777f with the final ECO
-of commit 551a7eb (run record top-strip-keepouts), signed off with `signoff run`
+of commit ffece77 (run record top-final-wires), signed off with `signoff run`
 and checked with `make flat-timing`, `make clock-insertion` and the other
 scripts named in the table; a figure marked "build of record" is that of the
 top of commit 621743d (run record top-final-eco). Neither was one `make signoff` command. The SRAMs have a
@@ -103,11 +106,11 @@ typical view only, so every slack that touches them is an estimate.
 | Throughput, random meters, a fifth on eight hot meters | at least 0.9 per cycle | 0.999 | bench `test=workload`, sign-off runs at badc18a and of the top |
 | Latency, acceptance to `verdict_valid`, idle block | at most 30 cycles | 25 | bench `test=workload`, sign-off runs at badc18a and of the top |
 | Sign-off verdict | SIGNOFF PASS | meter PASS, lookup PASS; top OPEN (ir open; 28 checks passed) | sign-off runs |
-| Setup, routed, worst mode and corner | 0 ps | meter +10.3, lookup +56.5, top +8.5 ps (SS, into `scan_out[0]`) | sign-off runs |
-| Hold, routed | 0 ps | meter +9.7, lookup +8.7 ps; top +24.5 (SS), +11.0 (TT), +0.9 ps (FF) | sign-off runs |
-| Hold and setup in shift mode on `scan_en`'s loads and SI paths | 0 ps | hold on SE / SI at SS: meter +105.7 / +24.8, lookup +93.2 / +22.5, top +28.1 / +24.5 ps; top at FF +16.5 / +0.9 ps; setup above 3,290 ps at every level | sign-off runs, `timing/shift` |
+| Setup, routed, worst mode and corner | 0 ps | meter +10.3, lookup +56.5, top +15.4 ps (SS, into a dispatch clock gate's enable; `scan_out[0]` +17.0 ps) | sign-off runs |
+| Hold, routed | 0 ps | meter +9.7, lookup +8.7 ps; top +24.0 (SS), +11.0 (TT), +0.8 ps (FF) | sign-off runs |
+| Hold and setup in shift mode on `scan_en`'s loads and SI paths | 0 ps | hold on SE / SI at SS: meter +105.7 / +24.8, lookup +93.2 / +22.5, top +31.7 / +24.0 ps; top at FF +18.8 / +0.8 ps; setup above 3,290 ps at every level | sign-off runs, `timing/shift` |
 | Slew | 320 ps | every level passes | sign-off runs |
-| Port skew in a partition | at most 47 ps | meter 15.1, lookup 35.9 ps; the top's port registers 33.4 ps at SS (23.9 TT, 19.0 FF) in its clocks check | sign-off runs |
+| Port skew in a partition | at most 47 ps | meter 15.1, lookup 35.9 ps; the top's port registers 36.6 ps at worst in its clocks check | sign-off runs |
 | DRC, LVS, routing | clean | clean at every level | sign-off runs |
 | Static IR drop | 1% per partition, 2% top | meter 0.54%, lookup 0.86%; top VDD 5.71%, VSS 6.80% | sign-off runs |
 | Outline of the top | at most 61,000 um2 | 60,851 um2 | sign-off run |
@@ -118,11 +121,11 @@ typical view only, so every slack that touches them is an estimate.
 | Hold cells, share of cell area | under 10% | meter 6.34%, lookup 9.37%, top 3.82% | `make targets` |
 | Mutants caught | 85% at the partition | meter 100% of the draw (control 95%), lookup 90% of the draw (control 100%); top 96.7% (29 of 30), control 95%; the top's survivors are `u_reset.core_ready_visible` inverted, which no zero-delay simulation can see, and a control mutant proven equivalent (design review, Gaps in the checks) | sign-off runs, `make signoff-function` |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both partitions and at the top | sign-off runs |
-| Insertion delay | at most 595 ps, 714 ps through the divider | `clk` 546.6 ps at a lookup SRAM, `axi_clk` 493.1 ps at SS | `make clock-insertion` |
-| Skew across both levels | at most 100 ps | `clk` 177.2 ps at SS, 128.7 ps at FF (5% OCV included; hold into the divider +38.8 and +17.0 ps); `axi_clk` 93.6 and 57.1 ps | `make clock-insertion` |
-| Flat timing, 5% OCV | closed | passes at FF (worst boundary hold +7.2 ps, `u_meter3/mt_rsp_data[61]`); fails at SS on 5 items: `u_lookup` to `scan_out[0]` setup -22.5 ps against the mean clock of all levels' registers, and the four meters' `rst_n` 307.4 to 317.9 ps after their mean clock (at most 300) | `make flat-timing` |
-| H-tree on M6 and M7 | no trunk off them | 1 of 37 nets off them: `clk_root` 104.1 um on M2 to M5 (5.0 allowed; 52.1 um in the build of record) | `make top-htree-layers` |
-| Scan shift through every chain | every chain returns its pattern | all 12 chains of the stitched top at commit 51ea6ee with both partitions in place, and both partitions alone (16 passed, 0 failed) | `make scan-shift` |
+| Insertion delay | at most 595 ps, 714 ps through the divider | `clk` 567.4 ps at a meter SRAM, `axi_clk` 487.7 ps at SS | `make clock-insertion` |
+| Skew across both levels | at most 100 ps | `clk` 190.4 ps at SS, 131.2 ps at FF (5% OCV included; 177.2 and 128.7 ps before the meters' taps took four delay stages each for the output ports' budgets; hold into the divider +39.0 and +17.1 ps); `axi_clk` 93.1 and 56.0 ps | `make clock-insertion` |
+| Flat timing, 5% OCV | closed | passes at SS and FF: boundary setup +26.9 ps at SS (`u_lookup` to `scan_out[0]`), boundary hold +7.3 ps at FF (`u_lookup/lk_out_profile[50]`); the lookup's latest input 265.3 ps and the meters' 162.7 to 203.9 ps after their mean clock at SS (at most 300), the meters' earliest -24.4 ps (at least -40) | `make flat-timing` |
+| H-tree on M6 and M7 | no trunk off them | none of 54 nets off them; `clk_root` 1.6 um off M6 and M7 at its 5 pins (5.0 allowed; 104.1 um before) | `make top-htree-layers` |
+| Scan shift through every chain | every chain returns its pattern | all 12 chains of the final top with both partitions' final netlists in place, and both partitions alone (16 passed, 0 failed) | `make scan-shift` |
 | Four-state reset simulation | no control output unknown | passes on the current RTL | `make reset-sim` |
 
 ## Layout
@@ -138,7 +141,8 @@ typical view only, so every slack that touches them is an estimate.
 | `mtr_top` routed, repaired in the flow before the final ECO, as streamed | runs/top-eco-guides-routed.png (run record top-eco-guides) |
 | `mtr_top` routed after an earlier repair, not kept | runs/top-eco-route-routed.png (run record top-eco-route) |
 | `mtr_top` routed after the final ECO, build of record, as streamed | runs/top-final-eco-routed.png (run record top-final-eco) |
-| `mtr_top` routed after the final ECO on the current RTL and flow (the flow's result), as streamed | runs/top-strip-keepouts-routed.png (run record top-strip-keepouts) |
+| `mtr_top` routed after the final ECO on the current RTL and flow (the flow's result), as streamed | runs/top-final-wires-routed.png (run record top-final-wires) |
+| `mtr_top` routed after the final ECO of commit 551a7eb, as streamed | runs/top-strip-keepouts-routed.png (run record top-strip-keepouts) |
 | `mtr_top` routed after the final ECO on the current RTL, before the keep-outs under the grid's strap pairs, as streamed | runs/top-rebuild-routed.png (run record top-rebuild-repair) |
 | `mtr_top` after the final ECO of run record top-final-eco-blockages, not kept, as streamed | runs/top-final-eco-blockages-routed.png |
 
@@ -179,7 +183,7 @@ it.
 | `make top-final` | the top to GDS, with the partitions' layouts merged and each copy's box checked |
 | `make top-eco` | the top's repair after routing in two rounds: edit sessions at SS, TT and FF, then the whole design routed again in detail on the routing stage's guides |
 | `make top-fix` | the signal nets named by the last routing markers of the repaired top, routed again; outside the chain since the final ECO reads the repair's database, and last run in the build of record (commit 621743d) |
-| `make top-final-eco` | the final ECO on the repaired top: the grid's stacks with split cuts, slow drivers and the far loads of slow nets, late partition inputs, SLVT and repeaters on failing setup paths, and the whole design routed again on its guides; then, on its own wires, hold at SS and repeaters on the long wires of setup paths under 0 ps, with the whole design routed again after such edits; the fill stage reads its database |
+| `make top-final-eco` | the final ECO on the repaired top: the grid's stacks with split cuts, slow drivers and the far loads of slow nets, late partition inputs, SLVT and repeaters on failing setup paths, and the whole design routed again on its guides; then, on its own wires, hold at SS, delay stages at the taps, loads moved ahead of hold cells that they do not need, late partition inputs and their launching registers, and repeaters on the long wires of setup paths under 0 ps, with the whole design routed again after such edits and `clk_root` and the repeaters' long nets on guides of their own on M6 and M7; the fill stage reads its database |
 | `make scan-in-proof` | proves on the routed netlists that every `scan_in` reaches only SI pins, which the functional constraints' exception needs |
 | `make mutant-proof` | proves the window entry's surviving reset mutant equivalent (`make mutant-proof-fail` shows it failing where it must) |
 | `make signoff` | every level rebuilt and signed off, and the project's scripts, with one summary |
