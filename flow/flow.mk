@@ -167,6 +167,7 @@ endef
 flow-check: build/mtr_meter/stamps/pdn
 	$(call flow_fails,missing_port,floorplan,1_synth.v,tests/cases/flow/missing_port.sdc,,warnings while reading constraints)
 	$(call flow_fails,unconstrained_output,floorplan,1_synth.v,tests/cases/flow/unconstrained_output.sdc,,timing setup is incomplete)
+	$(call flow_fails,scan_en_held,floorplan,1_synth.v,tests/cases/flow/scan_en_held.sdc,,timing setup is incomplete)
 	$(call flow_fails,macro_off_die,floorplan,1_synth.v,$(mtr_meter_FUNC),tests/cases/flow/macro_off_die.tcl,illegal macro placement)
 	$(call flow_fails,supply_open,pdn,2_floorplan.odb,$(mtr_meter_FUNC),tests/cases/flow/supply_open.tcl,supply pins not on their rail)
 	@mkdir -p build/flowcheck/unscanned
@@ -179,7 +180,7 @@ flow-check: build/mtr_meter/stamps/pdn
 	else \
 	  echo "[flow-check] unscanned: PASS, $$(grep -m1 '^FAIL' build/flowcheck/unscanned/check.log)"; \
 	fi
-	@echo "flow-check: 5 passed, 0 failed"
+	@echo "flow-check: 6 passed, 0 failed"
 
 # Scan chains stitched by location after detailed placement
 # $(call flow_stitch,level,short name)

@@ -22,6 +22,13 @@ floorplan check, the checkpoint from before the scan swap. The tool's lines::
     [flow-check] unscanned: PASS, FAIL  3023 flops, all SDFH _35452_ _35453_ _35454_ _35455_ _35456_
     flow-check: 5 passed, 0 failed
 
+A sixth case came when the constraint check stopped letting pass
+the registers behind a clock gate held open: no mode holds ``scan_en`` at 1 any more, so
+every endpoint is timed in every mode. ``tests/cases/flow/scan_en_held.sdc`` is the meter's
+functional SDC with ``set_case_analysis 1`` on ``scan_en``. The check as it stood before
+passed it, reporting 1,216 endpoints behind clock gates held open as untimed; it now stops
+on it (``timing setup is incomplete``, first ``unconstrained endpoint mt_rsp_data[0]``).
+
 The first version of the macro case used ``setLocation`` on the macro as ``place_macro`` left
 it, and stopped with ``ODB-0359`` (the instance is LOCKED) before the check ran. The case now
 unlocks the macro, moves it and locks it again, so that the flow's own check is what stops it.

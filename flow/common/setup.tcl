@@ -81,14 +81,14 @@ proc flow_save {stage} {
 }
 
 # Fail on an unconstrained endpoint, an unclocked register or a combinational loop.
-# OpenSTA passes no edge through an ICG whose SE is held at 1 (scan_en in shift), so the
-# registers behind such a gate are listed as untimed here and not failed; signoff times them.
+# No mode holds scan_en, or a clock gate's enable, at a constant 1, so every register
+# behind a clock gate is timed, and an endpoint left untimed fails as any other, a
+# register behind a gate that a case analysis holds open included.
 proc flow_check_constraints {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock -generated_clocks
   set log [utl::teeStringEnd]
   set problems {}
-  set gated 0
   set section ""
   foreach line [split $log \n] {
     if {[regexp {^Warning: (.*)$} $line -> text]} {
@@ -97,93 +97,13 @@ proc flow_check_constraints {} {
         lappend problems $text
       }
     } elseif {[regexp {^\s+(\S+)$} $line -> name] && [string match "*unconstrained endpoints*" $section]} {
-      if {[flow_behind_open_gate $name]} {
-        incr gated
-      } elseif {[flow_listed_unconstrained $name]} {
-        puts "Constraints: $name is untimed, as the level's settings list it"
-      } else {
-        lappend problems "unconstrained endpoint $name"
-      }
+      lappend problems "unconstrained endpoint $name"
     }
   }
   if {[llength $problems]} {
     flow_fail "timing setup is incomplete:\n[join [lrange $problems 0 49] \n]"
   }
-  if {$gated} {
-    puts "Constraints: $gated endpoints behind clock gates held open are untimed by OpenSTA"
-  } else {
-    puts "Constraints: every endpoint constrained"
-  }
-}
-
-# True for an endpoint that the level's settings list as untimed (flow_untimed_ports)
-proc flow_listed_unconstrained {name} {
-  if {![info exists ::flow_untimed_ports]} {
-    return 0
-  }
-  return [expr {$name in $::flow_untimed_ports}]
-}
-
-# True for an endpoint whose whole fan-in starts at registers behind an ICG whose SE or ENA
-# is held at 1
-proc flow_behind_open_gate {name} {
-  set block [ord::get_db_block]
-  if {[regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
-    set nets [list [[[$block findInst $inst_name] findITerm $pin_name] getNet]]
-  } else {
-    set nets [list [[$block findBTerm $name] getNet]]
-  }
-  set seen {}
-  while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    if {[dict size $seen] > 20000} {
-      return 0
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return 0
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF)} $master]} {
-        if {![flow_gate_held_open [[$inst findITerm CLK] getNet]]} {
-          return 0
-        }
-        continue
-      }
-      if {[[$inst getMaster] isBlock] || [string match ICG* $master]} {
-        return 0
-      }
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal]} {
-          lappend nets [$input getNet]
-        }
-      }
-    }
-  }
-  return 1
-}
-
-proc flow_gate_held_open {clock_net} {
-  foreach iterm [$clock_net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set gate [$iterm getInst]
-    if {![string match ICG* [[$gate getMaster] getName]]} {
-      return 0
-    }
-    foreach control {SE ENA} {
-      if {[sta::pin_sim_logic_value [get_pins [$gate getName]/$control]] eq "1"} {
-        return 1
-      }
-    }
-  }
-  return 0
+  puts "Constraints: every endpoint constrained"
 }
 
 # Fail on any instance supply pin without a net, or a net other than VDD and VSS

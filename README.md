@@ -71,6 +71,14 @@ shift their patterns. The clock's skew across the levels (190.4 ps at SS) misses
 project's own check. Each miss stands in `signoff/pending` with its figure and
 cause.
 
+The flow's constraint check (`flow_check_constraints` in
+`flow/common/setup.tcl`) no longer lets pass the registers behind a clock gate
+held open, since no mode holds `scan_en` at 1 any more; `make flow-check` shows
+it stopping on such an SDC. That file is an input of every stage of every level,
+so `make` runs every stage again after that change. The build above ran with the
+file as at commit 7be4e7d, where every stage's log reads "every endpoint
+constrained"; the rebuild at the current commit has not been run.
+
 The figures below for the top are those of this build. The build of record
 before it, the top of commit 621743d (run record top-final-eco), on the RTL
 before the core reset change and with the shift constraints that held
