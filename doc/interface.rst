@@ -597,7 +597,9 @@ Where requests meet
    * - CONFIG write against traffic
      - The new TICK_SHIFT and REGION_LOG2 apply to every slot after the CONFIG
        slot. The tick jumps with a new TICK_SHIFT, so you must rewrite every
-       meter in use. A new REGION_LOG2 moves every bucket index, so you must
+       meter in use. Until then a METER_RD returns Tc and Tp as written, and a
+       last tick that the age clamp may have moved to 2^23 ticks before a
+       visit's tick. A new REGION_LOG2 moves every bucket index, so you must
        reload the indirection table.
    * - Age clamp against traffic
      - No verdict, Tc or Tp changes. A forced visit can delay dispatch by one

@@ -1288,10 +1288,15 @@ themselves were run only in the models.
      - a window credit lost at reset, an entry's countdown or write-back
        eligibility stuck
      - ``test=window_credit``
+   * - the age clamp on meters in every partition whose age passes 2^23 at
+       once, because a ``TICK_SHIFT`` change moves the tick back by about 2^18
+     - no clamp
+     - ``test=long_idle``: every such meter reads its last tick clamped, with
+       Tc and Tp as written, within 32,768 idle cycles of the change
    * - the age clamp on a meter idle for 2^23 ticks
      - no clamp, clamp without the forward
      - not repeated: no run lasts 2^23 ticks; ``test=long_idle`` checks that the
-       walker's visits change no verdict over a shorter idle time
+       walker's visits change no verdict over an idle time of 2^18 ticks
 
 Sizes
 =====

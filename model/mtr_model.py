@@ -202,11 +202,16 @@ class Model:
         return Profile.from_word(self.profiles[index])
 
     def meter(self, index):
+        state = self.stored_meter(index)
+        if state.epoch != self.shift_epoch:
+            raise UndefinedState(f"meter {index} not rewritten after a TICK_SHIFT change")
+        return state
+
+    # The state as written, which a read returns even after a TICK_SHIFT change
+    def stored_meter(self, index):
         state = self.meters.get(index)
         if state is None:
             raise UndefinedState(f"meter {index} used before written since the core reset")
-        if state.epoch != self.shift_epoch:
-            raise UndefinedState(f"meter {index} not rewritten after a TICK_SHIFT change")
         return state
 
     # Tenant, hash, buckets, match
@@ -272,11 +277,15 @@ class Model:
             self.meters[index & 0xFFF] = MeterState(tc, tp, tick, unwrapped, self.shift_epoch)
             return self.unchanged_result()
         if opcode == METER_RD:
-            state = self.meter(index & 0xFFF)
+            state = self.stored_meter(index & 0xFFF)
             value = state.tc | (state.tp << 32) | (state.last << 64)
             expected = self.set_result(value, 0xFFFFF | (0xFFFFF << 32) | (TICK_MASK << 64))
             idle = unwrapped - state.unwrapped
-            if idle > CLAMP_AGE - DISPATCH_SLACK:
+            if state.epoch != self.shift_epoch:
+                # The tick jumped since the write, so any age may have passed 2^23 and a visit clamped it.
+                expected.read_tick = tick
+                expected.oldest_age = CLAMP_AGE + WALKER_PERIOD + DISPATCH_SLACK
+            elif idle > CLAMP_AGE - DISPATCH_SLACK:
                 # A walker visit may have moved the last tick to (visit tick - 2^23).
                 expected.read_tick = tick
                 expected.oldest_age = min(idle, CLAMP_AGE + WALKER_PERIOD + DISPATCH_SLACK)

@@ -1743,8 +1743,18 @@ module mtr_tb;
   endtask
 
   // Meters idle for many ticks, with the age-clamp walker running
+  localparam int CLAMP_AGE = 1 << 23;
+  localparam int CLAMP_SLACK = 16;
+  localparam int CLAMP_NEWEST = CLAMP_AGE + CLAMP_AGE / 2 + CLAMP_SLACK;
+  localparam longint CLAMP_WALK_LIMIT = 8 * 4096;
+
   task automatic test_long_idle();
     int meters [$];
+    int clamp_meters [$];
+    logic [23:0] written_tick [4096];
+    logic [3:0] partitions_seen;
+    longint jump_edge;
+    int last_age;
     watchdog_edges = 400000;
     bring_up();
     stim.world_clear(4'd0);
@@ -1778,6 +1788,63 @@ module mtr_tb;
       stim.push_flows(300, 3);
       wait_drained(20000);
       stim.read_flow_meters();
+    end
+
+    // The age clamp in every partition. Each meter is written at TICK_SHIFT 0, about 2^18 ticks after reset, and the
+    // CONFIG write to TICK_SHIFT 8 then moves the tick back to about 2^10, so every meter's age (tick - last) mod 2^24
+    // jumps to about 2^24 - 2^18, past the clamp at 2^23. While the block is idle the walker sends a visit in every
+    // cycle in which the next meter's partition has a window credit, one meter after another, so each visit must
+    // write tick - 2^23 as the meter's last tick (specification, section Age clamp) and leave Tc and Tp as written.
+    // A METER_RD then returns a last tick between 2^23 + 2^22 and 2^23 ticks before its own OP_TICK, give or take a
+    // few ticks (interface, section Where requests meet), where the tick as written is about 2^24 - 2^18 ticks
+    // before it.
+    clamp_meters.delete();
+    foreach (hot_flows[i]) clamp_meters.push_back(int'(hot_flows[i].meter));
+    foreach (cold_flows[i]) clamp_meters.push_back(int'(cold_flows[i].meter));
+    clamp_meters = clamp_meters.unique();
+    partitions_seen = '0;
+    foreach (clamp_meters[i]) begin
+      stim.write_meter(clamp_meters[i], 1000 + clamp_meters[i], 2000 + clamp_meters[i]);
+      wait_ops();
+      written_tick[clamp_meters[i]] = last_op_tick;
+      partitions_seen[clamp_meters[i] % 4] = 1'b1;
+    end
+    if (partitions_seen !== 4'b1111) fail($sformatf("bench setup: clamp meters cover partitions %04b", partitions_seen));
+    stim.write_config(4'd8, 4'd0, 4'b0011);
+    wait_ops();
+    jump_edge = edge_count;
+    $display("NOTE tick moved from %0d to about %0d by TICK_SHIFT 8", last_op_tick, jump_edge >> 8);
+
+    // At one visit a cycle the walk of 4,096 meters takes about 4,096 cycles. Every meter must be clamped well
+    // inside eight walks' time; its tick as written is accepted until then.
+    while (clamp_meters.size() > 0) begin
+      if (edge_count - jump_edge > CLAMP_WALK_LIMIT) begin
+        fail($sformatf("%0d meters, first %0d, not clamped %0d cycles after the tick jump", clamp_meters.size(),
+                       clamp_meters[0], CLAMP_WALK_LIMIT));
+        break;
+      end
+      wait_cycles(4096);
+      for (int i = clamp_meters.size() - 1; i >= 0; i--) begin
+        stim.read_meter(clamp_meters[i]);
+        wait_ops();
+        last_age = int'(24'(last_op_tick - last_result[87:64]));
+        if (last_result[19:0] !== 20'(1000 + clamp_meters[i]) || last_result[51:32] !== 20'(2000 + clamp_meters[i])) begin
+          fail($sformatf("METER_RD %0d after the tick jump returned Tc %0d Tp %0d, written %0d %0d", clamp_meters[i],
+                         last_result[19:0], last_result[51:32], 1000 + clamp_meters[i], 2000 + clamp_meters[i]));
+        end
+        if (last_result[87:64] === written_tick[clamp_meters[i]]) begin
+          if (last_age <= CLAMP_NEWEST) begin
+            fail($sformatf("bench setup: meter %0d only %0d ticks old after the tick jump", clamp_meters[i], last_age));
+          end
+        end else if (last_age >= CLAMP_AGE - CLAMP_SLACK && last_age <= CLAMP_NEWEST) begin
+          $display("NOTE meter %0d (partition %0d) clamped, last tick %0d at OP_TICK %0d, %0d cycles after the jump",
+                   clamp_meters[i], clamp_meters[i] % 4, last_result[87:64], last_op_tick, edge_count - jump_edge);
+          clamp_meters.delete(i);
+        end else begin
+          fail($sformatf("METER_RD %0d after the tick jump returned last tick %0d, %0d ticks before OP_TICK %0d; written %0d",
+                         clamp_meters[i], last_result[87:64], last_age, last_op_tick, written_tick[clamp_meters[i]]));
+        end
+      end
     end
   endtask
 

@@ -19,6 +19,10 @@ module mtr_tb_scoreboard;
     localparam int OP_METER_RD = 8;
     localparam int OP_CONFIG_WR = 9;
 
+    // Age clamp: a visit to a meter older than 2^23 ticks writes its own tick - 2^23
+    localparam int CLAMP_AGE = 1 << 23;
+    localparam int CLAMP_SLACK = 1024;
+
     typedef struct {
       int opcode;
       int index;
@@ -41,6 +45,7 @@ module mtr_tb_scoreboard;
     logic [19:0] meter_tp [4096];
     logic [23:0] meter_last [4096];
     bit meter_known [4096];
+    bit meter_stale [4096];
     logic [3:0] tick_shift;
     logic [3:0] region_log2;
     bit config_known;
@@ -83,6 +88,7 @@ module mtr_tb_scoreboard;
       end
       for (int i = 0; i < 4096; i++) begin
         meter_known[i] = 1'b0;
+        meter_stale[i] = 1'b0;
         meter_tc[i] = '0;
         meter_tp[i] = '0;
         meter_last[i] = '0;
@@ -287,6 +293,11 @@ module mtr_tb_scoreboard;
         fail($sformatf("bench setup: descriptor %0d uses meter %0d, not written since the core reset", number, meter));
         return;
       end
+      if (meter_stale[meter]) begin
+        fail($sformatf("bench setup: descriptor %0d uses meter %0d, not written since a TICK_SHIFT change", number,
+                       meter));
+        return;
+      end
       color = meter_update(int'(meter), profile, data[127:114], tick);
       colors[color]++;
       if (hit) rule_hits++;
@@ -303,6 +314,7 @@ module mtr_tb_scoreboard;
       int bucket;
       int profile;
       int meter;
+      logic [23:0] age;
       check = 1'b0;
       want = '0;
       tenant = op.index % 1024;
@@ -342,14 +354,26 @@ module mtr_tb_scoreboard;
           meter_tp[meter] = op.data[51:32];
           meter_last[meter] = op.tick;
           meter_known[meter] = 1'b1;
+          meter_stale[meter] = 1'b0;
         end
         OP_METER_RD: begin
           check = meter_known[meter];
           want[19:0] = meter_tc[meter];
           want[51:32] = meter_tp[meter];
           want[87:64] = meter_last[meter];
+          // After a TICK_SHIFT change a walker visit may have clamped the last tick to 2^23 ticks before its own
+          // tick (specification, section Age clamp)
+          age = 24'(op.tick - op.result[87:64]);
+          if (check && meter_stale[meter] && op.result[87:64] !== meter_last[meter] && age >= CLAMP_AGE - CLAMP_SLACK
+              && age <= CLAMP_AGE + CLAMP_AGE / 2 + CLAMP_SLACK) begin
+            want[87:64] = op.result[87:64];
+          end
         end
         OP_CONFIG_WR: begin
+          // The tick jumps, so the meters' ticks as written are no longer ages
+          if (op.strobe[0] && op.data[3:0] != tick_shift) begin
+            for (int i = 0; i < 4096; i++) meter_stale[i] = meter_known[i];
+          end
           if (op.strobe[0]) tick_shift = op.data[3:0];
           if (op.strobe[1]) region_log2 = op.data[11:8];
           if (op.strobe[1:0] == 2'b11) config_known = 1'b1;
@@ -583,6 +607,7 @@ module mtr_tb_scoreboard;
       config_known = 1'b1;
       for (int i = 0; i < 4096; i++) begin
         meter_known[i] = 1'b0;
+        meter_stale[i] = 1'b0;
       end
     endfunction
 

@@ -166,6 +166,22 @@ def test_tick_shift_change_needs_meter_rewrite():
     assert model.descriptor(5 << 104 | 10 << 114, 12, 12) >> 34 & 3 == GREEN
 
 
+def test_meter_read_after_tick_shift_change():
+    # Written at tick 300000 under TICK_SHIFT 0, read at tick 1200 under TICK_SHIFT 8
+    model = mtr_model.Model()
+    model.operation(mtr_model.CONFIG_WR, 0, 0x900, 0, 0)
+    model.operation(mtr_model.METER_WR, 0x123, 700 | 900 << 32, 300000, 300000)
+    model.operation(mtr_model.CONFIG_WR, 0, 0x908, 300010, 300010)
+    expected = model.operation(mtr_model.METER_RD, 0x123, 0, 1200, 1200)
+    as_written = 700 | 900 << 32 | 300000 << 64
+    clamped = 700 | 900 << 32 | ((1200 - 5 - (1 << 23)) & mtr_model.TICK_MASK) << 64
+    assert expected.matches(as_written)
+    assert expected.matches(clamped)
+    assert not expected.matches(clamped + 1)
+    assert not expected.matches(700 | 900 << 32 | 1200 << 64)
+    assert not expected.matches(((1200 - (1 << 23) - (1 << 22) - 2000) & mtr_model.TICK_MASK) << 64 | 700 | 900 << 32)
+
+
 def test_uninitialised_table_is_undefined():
     model = mtr_model.Model()
     with pytest.raises(UndefinedState):

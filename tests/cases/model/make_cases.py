@@ -223,6 +223,26 @@ write("bad_cutoff_meter.log", ["# The meter is not written again after a cut-off
 write("bad_cutoff_config.log", ["# A descriptor follows a CONFIG write that the AXI reset cut off."] +
       [l if l != desc(1762, 5, 1500, 2) else cutoff(9, 0, stage(2), 1, 0) + "\n" + l for l in axi_cutoff()])
 
+# A TICK_SHIFT change makes the tick jump: a meter read returns Tc and Tp as written and the last tick as written,
+# or clamped by a walker visit to 2^23 ticks before the visit's tick
+def tick_jump(clamped_last):
+    lines = ["# Tick jump: CIR 10, PIR 10, CBS 1000, PBS 1000, TICK_SHIFT 0, then TICK_SHIFT 8 at cycle 300000."]
+    lines += setup(0, 10, 10, 1000, 1000, [0, 40, 60, 80, 90])
+    lines += [op(7, 0x123, stage(1000, 1000), 0, 100),
+              "# tick 110: E=10, capped at (1000, 1000), 100 B green (900, 900)",
+              desc(110, 5, 100, 1),
+              "# from the next slot the tick is cycle >> 8, 1171 at cycle 300000: the age jumps to 2^24 - 298939",
+              op(9, 0, stage(8), 1, 300000),
+              "# no visit yet: the last tick as written",
+              op(8, 0x123, 0, 1, 1180, stage(900, 900, 110)),
+              "# a visit at tick 1190 found the age above 2^23 and wrote 1190 - 2^23",
+              op(8, 0x123, 0, 1, 1200, stage(900, 900, clamped_last)),
+              verdict(1, 0x123, 3, G)]
+    return lines
+write("tick_jump_read.log", tick_jump((1190 - BIG) % 2 ** 24))
+write("bad_tick_jump_read.log", ["# The second read's last tick is 2^23 + 2^22 + 2000 ticks old, beyond any clamp."] +
+      tick_jump((1200 - BIG - 2 ** 22 - 2000) % 2 ** 24))
+
 # Bad logs, each must fail
 good = (OUT / "d1_same_meter.log").read_text().splitlines()[1:]
 write("bad_color.log", ["# Second verdict claims green; the model gives red."] +
