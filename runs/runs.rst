@@ -637,3 +637,7 @@ Records
   sizes the late lookup inputs' launching registers on its own wires; SIGNOFF
   OPEN with only the IR drop open; flat timing passes at SS and FF; the H-tree
   keeps to M6 and M7; the clock's skew across the levels grows to 190.4 ps.
+- walker-clamp: ``test=long_idle`` moves the tick back with a ``TICK_SHIFT``
+  change so that every meter's age passes 2^23, and reads the meters of every
+  partition clamped by the walker; the walker's reset inverted now fails the
+  run, and a walker that never forces a visit still passes every run.
