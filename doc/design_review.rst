@@ -571,3 +571,12 @@ of 30 killed over all modules and 19 of 20 in control logic.
 ``test=window_credit`` covers partitions 0 and 1 with every sub-bank and every
 window position, and partitions 2 and 3 with one sub-bank each. After a core
 reset it bursts on one sub-bank of every partition only, with one reset length.
+
+``test=long_idle`` reaches the age clamp through a ``TICK_SHIFT`` change that
+moves the tick back by about 2^18, not through 2^23 ticks of idle time, and
+requires each meter to be clamped within 32,768 idle cycles, which rests on the
+walker's rate while idle rather than on the bound of one visit per meter in
+2^22 cycles. A walker that never forces a visit passes every run: visits still
+go out in idle cycles, and it shows only as the workload's throughput of 1.000
+instead of 0.999, which the run bounds from below only (run record
+walker-clamp).
