@@ -78,9 +78,11 @@ All on the RTL of commit 755b745 with the new testbench, from
 at commit 673eb98, for each level: every run passes, lines and branches are
 100% covered, and the mutant draws give what they gave before: ``mtr_top`` 29
 of 30 (control 19 of 20; survivors 22 and 109), ``mtr_meter`` 30 of 30
-(control 19 of 20), ``mtr_lookup`` 27 of 30 (control 20 of 20). The meter's
-bench check notes that the runs took 43 s in all, over the 40 s above which
-gate-level runs and mutants slow down.
+(control 19 of 20), ``mtr_lookup`` 27 of 30 (control 20 of 20). The bench
+check notes that the runs took 43 s in all at ``mtr_meter`` in that run, and
+44 s at ``mtr_top`` in continuous integration on commit e57e4b2, over the 40 s
+above which gate-level runs and mutants slow down; ``test=long_idle`` took
+11.6 s and 16.6 s of them.
 
 ``make pytest`` runs two new cross-check cases of
 ``tests/cases/model/make_cases.py``: ``tick_jump_read`` (a read as written,
